@@ -1,0 +1,1098 @@
+============================
+Ailanthus-FMON specification
+============================
+
+Design
+======
+
+Ailanthus-FMON is the inline TCP flow monitor of a 1.6 Tb/s network inspection processor, built in ASAP7
+for a core clock of 900 MHz. It has eight slices, one for each 200GbE port. A slice forwards every packet
+with a fixed delay of 10 cycles. It tracks up to 1,024 TCP flows by their next expected sequence number,
+drops segments of a tracked flow that arrive out of order, and copies the in-order segments to a client
+port that returns credits. The top level holds the eight slices, the AHB-Lite register block, one set of
+event counters for each slice, the aging sweep and the timestamp.
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 12 16 26 46
+
+   * - level
+     - module
+     - instances
+     - contents
+   * - partition
+     - ``fmon_slice``
+     - ``u_slice0`` to ``u_slice7``, one hardened block placed eight times
+     - ingress and delay line, parser, checksum, hash, flow table with one SRAM per way, decision, egress
+       and client ports, credit count
+   * - top
+     - ``fmon_top``
+     - one
+     - the slices, one ``fmon_slice_link`` per slice, AHB-Lite slave and registers, configuration and
+       snapshot crossings, 104 event counters, sweep generator, timestamp
+
+The parameter ``WAYS`` of ``fmon_slice`` and ``fmon_flow_table`` sets the ways per set (default 8, legal 6
+to 12). The number of sets is fixed at 128, so a slice holds 128 x ``WAYS`` flows. The top instantiates
+``fmon_slice`` without a parameter override, and the floorplan below is drawn for 8 ways.
+
+A beat that enters a slice is captured by the ingress register and travels down a 10-stage delay line to
+the egress and client output registers. While the first three beats of a packet pass, the parser reads the
+Ethernet, IP and TCP headers, and the hash unit turns the 5-tuple into a set index and a tag. The flow table
+reads the set in all ways at once, compares, decides and writes the set back. The decision reaches the beat
+at stage 8, where it is forwarded, copied or dropped. The checksum unit sums the segment as it passes and
+flags a bad sum on the last beat.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 26 52
+
+   * - clock
+     - port
+     - frequency
+     - domain
+   * - core
+     - ``clk``
+     - 900 MHz, period 1,111 ps
+     - both levels: datapath, flow table, counters, sweep, timestamp
+   * - fabric
+     - ``hclk``
+     - 400 MHz, period 2,500 ps, asynchronous to ``clk``
+     - top only: AHB-Lite slave, registers, fabric side of the crossings
+
+SDC clock names equal the port names. The modes are ``func`` and ``shift``. In ``shift`` both clocks run
+at 100 MHz and ``scan_enable`` is held at 1 by case analysis. Every flop has a synchronous reset or none,
+because the ASAP7 scan flops have no asynchronous reset. Every control signal that crosses between the clocks
+passes a two-flop synchronizer (``fmon_sync``), and a data bus that crosses is held stable while it is in
+flight and qualified by a synchronized toggle. Clock gates are instances of ``fmon_clock_gate`` and SRAMs of
+``fmon_way_ram``.
+
+Slice pipeline
+==============
+
+Cycles are numbered at the slice pins. A beat is in cycle 0 when it is at the ingress pins, the ingress
+register samples it at the clock edge that ends cycle 0, and the beat is at the egress pins in cycle 10. A
+beat is 32 bytes, with byte 0 on ``tdata[7:0]``. Every field that a lookup needs lies in beats 0 to 2. The
+deepest case is two VLAN tags and an IPv4 header with IHL 15, which puts the TCP flags byte at byte
+14 + 8 + 60 + 13 = 95, the last byte of beat 2. A TCP segment has at least 14 + 20 + 20 = 54 bytes, so it
+spans at least two beats and lookups are at least two cycles apart. The free cycles between them serve the
+sweep.
+
+.. list-table:: Pipeline (cycles of the first beat of a packet)
+   :header-rows: 1
+   :widths: 8 92
+
+   * - cycle
+     - work
+   * - 0
+     - beat 0 captured by the ingress register (stage 1)
+   * - 1
+     - decode of beat 0 (VLAN count, EtherType, IP version, IHL, protocol, lengths, TCP offset)
+   * - 2
+     - field capture from beat 1
+   * - 3
+     - field capture from beat 2, after which the tuple, sequence number, flags, payload length and the
+       not-TCP classification are complete
+   * - 4
+     - hash to set and tag, and next expected number = seq + payload length + SYN + FIN (32 bits, wrapping)
+   * - 5
+     - flow table slot: arbitration (lookup first, sweep in a free slot), read address to all ways
+   * - 6
+     - read data, two-deep bypass, tag and sequence compares, victim choice and compare-and-update, with the
+       result registered
+   * - 7
+     - write-back to the hit or victim way, or to the ways that a sweep frees, and the decision unit (copy
+       and credit), whose decision is sent east
+   * - 8
+     - decision applied to beat 0 between stage 8 and stage 9, and per-packet events at the slice pins
+   * - 9
+     - egress and client output registers (stage 10) loaded
+   * - 10
+     - beat 0 at ``egress_*`` and, if copied, at ``client_*``
+
+The delay line is ten register stages of the 290-bit beat (``tdata`` 256, ``tkeep`` 32, ``tlast``,
+``tvalid``). Stage 1 is the ingress register and stage 10 the egress and client output registers. Only
+``tdata`` and ``tkeep`` are clock-gated, each stage by the beat-present bit that enters it. The valid and
+last bits and the per-packet decision bits are clocked in every cycle and reset. A drop clears valid and
+leaves beat-present alone, so a dropped beat still moves its data to the egress register with
+``egress_tvalid`` low.
+
+Every forwarded beat leaves at cycle 10 with its ``tdata``, ``tkeep`` and ``tlast`` unchanged, and no stage
+can be added or removed. The latency is therefore 10 cycles (11.1 ns) for every packet on both output ports.
+The client output register loads under the same enable as the egress output register, so ``client_tdata``
+and ``client_tkeep`` equal ``egress_tdata`` and ``egress_tkeep`` in every cycle. ``tuser`` is high on the
+last beat of a packet classified as TCP whose checksum is bad, and low on every other beat.
+
+A 64-byte frame fills two beats, so at one frame every two cycles a slice carries
+512 bits x 450 MHz = 230.4 Gb/s, which is the full width of the bus. The lookup rate is then at its
+highest, 450 million lookups per second.
+
+Packet handling
+===============
+
+Parsing
+-------
+
+The parser classifies each packet from beats 0 to 2. A packet that fails any rule below is not TCP.
+
+- Ethernet: the EtherType is at bytes 12 and 13, big-endian. Up to two VLAN tags (TPID 0x8100 or 0x88A8,
+  4 bytes each) are skipped. After them, 0x0800 is IPv4 and 0x86DD is IPv6. A third tag or any other
+  EtherType is not TCP.
+- IPv4: version 4, IHL 5 to 15, protocol 6, MF clear and fragment offset 0, and total length at least
+  IHL x 4 + 20. The IP payload is the total length less IHL x 4. The IPv4 header checksum is not checked.
+- IPv6: version 6, next header 6 (an extension header is not TCP) and payload length at least 20. The IP
+  payload is the payload length.
+- TCP: data offset 5 to 15 and data offset x 4 at most the IP payload. The fields used are the ports, the
+  sequence number (bytes 4 to 7 of the TCP header) and the flags byte (byte 13, with FIN in bit 0, SYN in bit
+  1 and RST in bit 2). The payload length is the IP payload less data offset x 4.
+- A packet that ends before the TCP flags byte is truncated and is not TCP.
+- A cycle with ``tvalid`` low after the first beat and before beat 2 of a packet that has not ended is a gap.
+  The packet is not TCP and also raises ``event_gap``. Its beats are forwarded as they arrive, each after
+  10 cycles.
+- Bytes after the end of the IP packet (14 + 4 x tags + IP length) are Ethernet padding and do not belong to
+  the segment.
+
+A packet that is not TCP is forwarded without a copy and without a lookup, with ``tuser`` low. A TCP packet
+that arrives while the slice is disabled is forwarded without a copy and without a lookup, and its checksum
+still sets ``tuser``.
+
+Checksum
+--------
+
+For a packet classified as TCP, the checksum unit forms the ones' complement sum of 16-bit big-endian
+words taken from the pseudo-header and from the TCP segment.
+
+- IPv4 pseudo-header: source address, destination address, a zero byte and the protocol byte 6, and the
+  16-bit TCP length.
+- IPv6 pseudo-header: source address, destination address, the 32-bit TCP length, three zero bytes and the
+  next-header byte 6.
+- The TCP length is the IP payload length from the IP header.
+- The segment runs from the first byte of the TCP header to the end of the IP packet, the checksum field
+  included. An odd last byte is padded with a zero low byte.
+
+Let S be the sum of all words as an integer, folded by S = (S mod 2^16) + floor(S / 2^16) until S is at
+most 0xFFFF. The checksum is good when S equals 0xFFFF. If the frame ends before the end of the IP packet
+the checksum is bad. The result sets ``tuser`` on the last beat of the packet at egress and, for a copy, at
+the client port. ``event_bad_checksum`` pulses in the cycle in which that last beat is at the egress pins,
+and it also pulses for a packet that is dropped. In hardware the unit masks each beat to the segment, sums
+its sixteen words in a carry-save tree, accumulates with end-around carry and adds the pseudo-header at the
+end. It has nine cycles after the last beat arrives.
+
+Hash
+----
+
+The key is 37 bytes in this order: the source address (16 bytes, an IPv4 address as 12 zero bytes followed
+by its 4 bytes), the destination address (16 bytes, formed the same way), the source port (2 bytes,
+big-endian), the destination port (2 bytes) and one byte, 0x04 for IPv4 or 0x06 for IPv6. The hash h is the
+CRC-32 of the key exactly as ``zlib.crc32(key)`` computes it in Python (reflected, polynomial 0xEDB88320,
+initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF). The set index is h[6:0] and the tag is h[29:7] (23 bits).
+Bits 31 and 30 are unused.
+
+.. list-table:: Hash examples (computed with ``zlib.crc32``)
+   :header-rows: 1
+   :widths: 50 14 10 14
+
+   * - flow
+     - h
+     - set
+     - tag
+   * - IPv4 10.0.0.1:1234 to 10.0.0.2:80
+     - 0x9379CB44
+     - 68
+     - 0x26F396
+   * - IPv4 192.168.1.10:49152 to 10.1.2.3:443
+     - 0xFFD03FD5
+     - 85
+     - 0x7FA07F
+   * - IPv6 [2001:db8::1]:1234 to [2001:db8::2]:80
+     - 0xE05E51D5
+     - 85
+     - 0x40BCA3
+
+Flow table
+==========
+
+Entries and lookups
+-------------------
+
+Each way w (0 to ``WAYS`` - 1) is one ``fakeregfile_128x64`` behind ``fmon_way_ram``, addressed by the set
+index. An entry holds valid in bit 63, the tag in bits 62 to 40, the age in bits 39 to 32 and the expected
+sequence number in bits 31 to 0. The age is the 8-bit epoch of the last update. A way hits when it is valid
+and its tag equals the lookup's tag. A lookup is made for every TCP packet of an enabled slice while the
+table is not clearing. The epoch that a lookup writes is the slice's register of ``timestamp_epoch`` in
+cycle 6.
+
+.. list-table:: Lookup rules
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - case
+     - action
+     - event
+   * - SYN, hit or miss
+     - Allocate the hit way, else the lowest-numbered invalid way, else the oldest way, with the entry
+       {1, tag, epoch, next}. Forward and copy.
+     - ``event_syn``, and ``event_evict`` when a valid way of another flow was replaced
+   * - hit, no SYN, seq equal to expected
+     - Forward and copy, and set expected = next and age = epoch. FIN or RST frees the way (valid = 0).
+     - ``event_in_order``, and ``event_closed`` when the way is freed
+   * - hit, no SYN, (seq - expected) mod 2^32 >= 2^31
+     - out of order behind, dropped without an update
+     - ``event_behind``
+   * - hit, no SYN, any other seq
+     - out of order ahead, dropped without an update
+     - ``event_ahead``
+   * - miss, no SYN
+     - untracked, forwarded without a copy or an update
+     - ``event_untracked``
+
+SYN takes precedence over FIN and RST, so a SYN segment always allocates. The oldest way is chosen only
+when every way is valid. Way a is strictly before way b when (age_a - age_b) mod 256 >= 128. The oldest way
+is the lowest-numbered way i that no way j is strictly before. If none qualifies, way 0 is taken, which
+cannot happen while every age lies within 127 epochs of the current epoch. The comparison uses the stored
+ages pairwise and never subtracts them from the epoch, which keeps it off the long path of cycle 6.
+
+The events of a packet pulse at the slice pins in its cycle 8. *Ailanthus-FMON interface* lists which
+events go together.
+
+Ordering and bypass
+-------------------
+
+Segments of one flow may fill consecutive lookup slots, so the compare-and-update is done in the one cycle
+after the read. Slots are served in order and every lookup or sweep sees the result of all earlier slots.
+The write of the operation issued two cycles before lands at the same edge as the read, and the write of the
+operation issued one cycle before lands after it, so both are taken from a two-deep bypass. Two lookups of
+one set in consecutive lookup slots, and a sweep next to a lookup of the same set, therefore behave exactly
+as if they were done one after the other in slot order. The sequence number is compared with every way's
+expected number in parallel with the tag compare, both for equality and for its sign in 32-bit
+serial-number arithmetic, and the hit selects results rather than data.
+
+The SRAM model returns X when a read and a write of one address meet at one edge. The design never uses the
+read data in that case, because the bypass supplies the entry.
+
+The ordering rules are model-checked in Murphi before the flow-table RTL is written, with one model of the
+per-flow segment rules and one of the cycle-6 pipeline with its two-deep bypass and the sweep slot. What the
+models found, the decisions their writer made, and what they leave out are given in *Flow-table models*.
+Until those runs are recorded, the rules in this section stand as written and no model result is claimed.
+
+Sweep
+-----
+
+The top sends ``sweep_valid`` with ``sweep_set`` to every slice once per sweep interval. The slice holds the
+request, at most one at a time, and serves it in the next slot that has no lookup, as a read-modify-write of
+all ways of the set. A request at the pins in cycle t is registered and offered in cycle t + 1. Because
+lookups are at least two cycles apart, it is served in cycle t + 1 or t + 2. A way is freed when it is valid
+and its age is at or before expire = (epoch - ``cfg_age_timeout``) mod 256, that is when
+(expire - age) mod 256 < 128. The expire value is formed from the slice's epoch and timeout registers, so
+the compare in cycle 6 has no subtraction in series. ``event_expired`` gives the number of ways freed, for
+one cycle, within four cycles of the pulse at the pins. Sweeps run whether or not the slice is enabled.
+
+The sweep bound keeps every age exact in 8-bit serial-number arithmetic. A way that was last updated d
+epochs ago must be freed before d reaches 128. A set is visited once per round of 128 x I cycles, where I is
+max(SWEEP_INTERVAL, 4), which is R = 128 x I / 2^shift epochs. A way becomes due when d reaches the timeout T
+and is freed at the next visit, at most ceil(R) epochs later, with one more epoch for the epoch register's
+delay and the partial epoch at the start. The register rule is therefore
+
+    T + ceil(128 x max(SWEEP_INTERVAL, 4) / 2^shift) + 1 <= 127.
+
+At the reset values (T = 64, I = 64, shift 16) a round is 8,192 cycles, R = 0.125 epoch and the sum is 66.
+The tightest legal setting with the shortest interval is shift 7, I = 4 and T = 122, where R = 4 epochs and
+the sum is exactly 127. At shift 0 a round of 512 cycles spans 512 epochs, so no timeout is legal there. The
+rule is for software and is not enforced by the hardware.
+
+Table clear
+-----------
+
+The SRAMs are not reset. A clear writes all ways of one set per cycle with the entry 0, through the write
+port and its bypass, and takes 128 cycles. It starts after every reset and at every 0-to-1 change of the
+effective enable. A start during a clear restarts it from set 0. Let S be the cycle in which the clear
+starts (defined under Resets and Configuration). A lookup whose slot lies in cycles S to S + 127 is
+untracked (forwarded without a copy, with ``event_untracked``) and is not written back. A lookup whose slot
+is in cycle S + 129 or later sees the cleared table. The outcome for a slot in cycle S + 128 is free. A sweep
+whose slot would fall in the clear is ignored and gives no ``event_expired``. The clear has the write port
+to itself, so a write-back of an earlier lookup or sweep that meets it is dropped. That loses nothing,
+because the clear removes every entry.
+
+False hits
+----------
+
+A lookup of an untracked flow into a full set hits falsely when one of the ``WAYS`` tags equals its own, with
+probability ``WAYS`` / 2^23. At 8 ways this is 9.5e-7 per lookup. In the worst case, with every lookup at the
+line rate of 450 million per second being an untracked flow into a full set, a slice sees about 430 false
+hits per second. A falsely hit segment is treated as a segment of the other flow. It is almost always
+dropped as out of order (its sequence number equals the other flow's expected number with probability
+2^-32), and a SYN takes over the way as a hit, without ``event_evict``. The earlier 19-bit tag gave about
+6,900 false hits per second at the same rate.
+
+Copies and credits
+==================
+
+A packet is copied when its result is in order or SYN, its effective ``cfg_client_enable`` is 1, and the
+credit count is above 0. The decision unit decides in cycle 7 from the count as registered before that
+cycle. A copy lowers the count by one, whatever the length of the packet. If the client is enabled and the
+count is 0, the copy is not sent and ``event_no_credit`` pulses. With the client disabled there is neither a
+copy nor ``event_no_credit``.
+
+The count is 6 bits wide and is 0 after reset. Every ``client_credit`` pulse raises it by one. A pulse and a
+copy in the same update leave it unchanged, and the copy still needs a count above 0 before it. A pulse that
+arrives at a count of 63 is lost, so the consumer never grants more than 63 credits outstanding. Copies
+are sent at most once every two cycles, so 63 credits keep a client at full rate over a credit round trip of
+up to 126 cycles (140 ns), which leaves room for a consumer on the far side of the die. A count of 63 needs 6
+bits.
+
+Configuration
+=============
+
+The slice registers its ``cfg_*`` pins in every cycle. The effective enable and client enable are loaded
+from those registers in every cycle in which stage 1 holds no beat or holds the first beat of a packet. A
+packet therefore uses the ``cfg_enable`` and ``cfg_client_enable`` values that were at the pins in its cycle
+0, and a change never takes effect inside a packet. ``cfg_age_timeout`` is used by the sweep as it stands in
+its register.
+
+Every 0-to-1 change of the effective enable starts a table clear, as after a reset. The clear starts in the
+first cycle in which the new effective enable is in force. If ``cfg_enable`` rises at the pins in cycle t
+while the link is idle, that is cycle t + 2. The packet whose first beat carries the change is looked up in
+its cycle 5, inside the clear, and is untracked.
+
+At the top, a register write is sent to the core domain by the configuration crossing and reaches every
+slice at once, through the core's configuration registers and the link register of each slice.
+
+Top level
+=========
+
+Timestamp and epoch
+-------------------
+
+The timestamp is a 64-bit count of ``clk`` cycles, 0 after a core reset. The epoch sent to the slices is
+``timestamp[shift+7:shift]``, where shift is EPOCH_SHIFT and values above 56 act as 56. It is registered and
+passes the link register. At the reset value of 16 an epoch is 65,536 cycles (72.8 us), the 8-bit epoch wraps
+every 18.6 ms and the default timeout of 64 epochs is 4.66 ms.
+
+Sweep generator
+---------------
+
+Every max(SWEEP_INTERVAL, 4) cycles the generator sends one ``sweep_valid`` pulse with ``sweep_set`` to all
+slices at once. ``sweep_set`` counts from 0 to 127 and wraps. The generator runs from the end of a core
+reset, whether or not any slice is enabled. The minimum interval of 4 cycles leaves every slice time to
+serve one request before the next arrives.
+
+Counters
+--------
+
+Each slice has 13 counters at the top, 40 bits wide, wrapping, and 0 after a core reset. Each adds its event
+pulse, and the expired counter adds the value of ``event_expired``. An event at the slice pins passes the
+link register and is added a few cycles later. The width follows from the wrap time. An event that can occur
+in every cycle (``event_packet`` for one-beat frames) wraps 40 bits after 2^40 / 900 MHz = 1,222 s (20.4
+min). At one event per two cycles, the highest rate of the TCP results, it wraps after 2,443 s (40.7 min).
+A 32-bit counter would wrap after 4.8 s and 9.5 s. The expired counter can take up to ``WAYS`` in one sweep,
+but over time no more ways expire than SYN segments allocate, which is at most one per two cycles.
+
+Register access
+---------------
+
+The fabric side holds the AHB-Lite slave and the registers. Counter and timestamp reads cross to the core
+domain by a snapshot handshake. The core side copies the addressed 40-bit counter or the 64-bit timestamp
+into a snapshot register in one ``clk`` cycle, taking the value registered before that cycle's increment, and
+answers. A read of a low word takes the snapshot, and the high word is served from it, so a carry between
+the two reads never tears the value. The register map, the responses and the wait states are given in
+*Ailanthus-FMON interface*.
+
+Crossings
+---------
+
+The configuration crosses from ``hclk`` to ``clk`` by a toggle request and acknowledge, with the data held
+stable in the fabric while a transfer is in flight. The held copy is loaded only when a transfer starts and
+is never reset. The core side loads every field of every slice at once when it sees the request toggle. A
+register write made while a transfer is in flight is sent once the acknowledge returns, with the latest
+values. The snapshot crosses by a request with its index held stable and an acknowledge with the snapshot
+held stable. The core reset status crosses to the fabric through ``fmon_sync``. A request is sent only while
+its acknowledge matches, and the synchronizers of the acknowledges and of the core reset status run through
+the fabric reset (their reset input is tied off), so they always show the core's state.
+
+Resets
+======
+
+Each domain has its own reset, and the slices follow the core reset. No port accepts a transfer while the
+logic behind it is in reset.
+
+.. list-table:: What each reset does alone
+   :header-rows: 1
+   :widths: 16 34 22 28
+
+   * - reset
+     - clears
+     - keeps
+     - afterwards
+   * - ``rst_n`` (core reset)
+     - the slices (every valid, decision, credit, event, configuration and control flop), counters,
+       timestamp, sweep generator, the core side of both crossings
+     - the registers and the AHB-Lite slave, which keep serving
+     - Each slice discards beats up to the first packet boundary and clears its table. The fabric sees the
+       reset, answers counter and timestamp reads with ERROR, and sends the programmed configuration again
+       when the reset ends.
+   * - ``hresetn`` (fabric reset)
+     - registers to their reset values, the AHB-Lite slave, the fabric side of both crossings and its
+       snapshot records
+     - the whole core domain, which keeps forwarding, tracking and counting
+     - the fabric sends its reset values, so every slice is disabled at its next packet boundary
+   * - both
+     - everything above
+     -
+     - the slices run disabled until software enables them
+
+The core reset path is ``rst_n`` to ``fmon_sync`` (two flops, not themselves reset) to the core reset of the
+top, then one ``fmon_slice_link`` register to the slice's ``rst_n`` pin, and the slice's own register
+(``reset_q``) before it fans out. Let E0 be the first rising edge at which a slice samples ``rst_n`` high,
+and cycle R the cycle that begins at E0. A beat or credit pulse at the slice pins in cycle R is the first one
+that counts. At the top, E0 is the 4th rising edge of ``clk`` after ``rst_n`` rises, or the 5th when the
+first synchronizer flop misses the edge.
+
+After every reset the ingress discards beats (no egress, no client, no event) from cycle R up to and
+including the first beat with ``tlast``, or until the first cycle with ``tvalid`` low, whichever comes
+first. A cycle with ``tvalid`` low proves that the next beat starts a packet, so on an idle link the first
+packet is forwarded normally. The table clear starts in cycle R (S = R), and the credit count is 0.
+
+The fabric reset path is ``hresetn`` to ``fmon_sync`` to the fabric reset. The AHB address phase is captured
+even while the synchronized reset still holds the fabric, because masters drive IDLE while ``hresetn`` is
+low. A transfer captured in that time is held with ``hreadyout`` low in its data phase until the reset ends,
+and is then served. An access in its data phase when the fabric reset begins is abandoned.
+
+Minimum reset lengths
+---------------------
+
+``rst_n`` must be low for at least 16 ``clk`` cycles, and ``hresetn`` for at least 4 ``hclk`` cycles. Both
+clocks run during either reset, and at power-up both resets are asserted.
+
+The core reset must last until a configuration request that the fabric sent just before it saw the reset
+has reached the core side, so that the handshake is level when the reset ends.
+
+.. list-table:: Core reset length
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - step
+     - ns
+     - clk cycles
+   * - the fabric sees the core reset (status synchronizer, up to 3 ``hclk`` edges)
+     - 7.5
+     - 6.8
+   * - the last request the fabric can send before that (one ``hclk`` edge)
+     - 2.5
+     - 2.3
+   * - that request crosses the core-side synchronizer (3 ``clk`` edges)
+     - 3.3
+     - 3.0
+   * - the core side follows it and acknowledges (one ``clk`` edge)
+     - 1.1
+     - 1.0
+   * - core reset needed
+     - 14.4
+     - 13
+   * - ``rst_n`` low can exceed the synchronized reset by one cycle
+     -
+     - 1
+   * - ``rst_n`` minimum, with two cycles of margin
+     -
+     - 16
+
+The link register and the slice's ``reset_q`` delay the slice reset by two cycles but do not shorten it,
+and every flop of the slice clears at the first edge with ``reset_q`` high, valid bits of all ten stages
+included. The snapshot crossing levels in the same time, answering any request in reset at once with an
+error. The top's counters share one adder around a ring of 13 entries and need 13 cycles of core reset to
+clear, which the same length covers.
+
+The fabric reset needs three ``hclk`` edges. Two of them let the synchronizers of the core status and of the
+acknowledges, which run through the reset, show the core's settled state when the reset ends (this also
+gives them a known value after power-up). The third clears the registers and the slave. The synchronized
+reset can be one cycle shorter than ``hresetn`` low, so ``hresetn`` must be low for 4 ``hclk`` cycles.
+
+Cases from the second review
+============================
+
+A second review of the design worked five cases through it. Each is settled by the rule below.
+
+Stale flows after a re-enable
+-----------------------------
+
+A slice expected sequence number 1000 of a flow and was then disabled while segments 1000 to 4999 passed.
+When it was enabled again, segment 5000 was ahead of the stale entry and was dropped, and so was every
+retransmission, until the entry aged out. The rule is that every 0-to-1 change of the effective enable starts the
+128-cycle table clear, as after a core reset, and lookups are untracked until it ends. This also makes the
+epoch-shift rule workable. The shift may change only while every slice is disabled, and the clear at the
+re-enable removes every age that was written under the old shift.
+
+AHB write just after the fabric reset
+-------------------------------------
+
+A write in the first ``hclk`` cycle after ``hresetn`` rose was acknowledged and lost, because the
+synchronizer still held the slave in reset while the address phase completed with ``hready`` high. The rule
+is that the address-phase capture is not held in the synchronized reset (masters drive IDLE while ``hresetn`` is low),
+and ``hreadyout`` is held low in a captured access's data phase until the reset ends. The access is then
+served.
+
+Credits granted soon after reset
+--------------------------------
+
+Credits granted just after a reset were lost for good, and the client port never got them back. The rule is
+that at the top the first permitted credit pulse is in the cycle after the 6th rising ``clk`` edge after ``rst_n``
+rises. The path is two synchronizer flops, the link register and the slice's re-register, with one edge lost
+when the first flop misses, so E0 is the 5th edge at the latest and the rule leaves one cycle of margin. The
+consumer then grants only its free buffers, and grants the occupied ones as they drain.
+
+Load of the slices in the top's IR analysis
+-------------------------------------------
+
+The top's IR-drop check had no defined load for the eight slices. The rule is that the top's analysis loads each slice
+instance with that slice's signed-off workload power, the eight SRAMs at 2.5 mW each included, over its M6
+supply pins. The sign-off command does this by default for a hardened block, from the block's own run, and
+an analysis without that load is a failure, not a pass. The slice's drop (at most 1.0%) is measured from its
+M6 pins and the top's (at most 2.0%) from the top's pins to the slice pins, so the two add to the 3% limit.
+
+First packet after reset on an idle link
+----------------------------------------
+
+A complete first packet was discarded when the reset ended on an idle link, because the discard waited for a
+``tlast``. The rule is that the discard after reset ends at the first ``tlast`` or at the first cycle with ``tvalid``
+low, whichever comes first.
+
+Timing budgets
+==============
+
+Corners and cells
+-----------------
+
+The core clock closes at 900 MHz at SS (0.63 V, 100 C) with on-chip variation, and hold closes at FF too.
+The setup uncertainty is 33 ps and the hold uncertainty 8 ps in every mode. Cells and nets are derated by 5%
+early and late, and the SRAM by 10%, because it has a typical view only. Every figure that rests on the SRAM
+is therefore an estimate. Ports are driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF. At most 35% of the
+cells are SLVT, and the cycle-6 loop is planned in LVT so that SLVT is left for repair.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the port registers (``at_mean_arrival``). The slice's
+budgets are the top's, plus the top's own port buffer and wire to the slice pin, about 20 ps, because each
+top port sits on the track of its slice pin 8 um away. The north-side ports of the slice meet the link
+registers in the channel above it and get 40% of the period each way.
+
+.. list-table:: Port budgets (func mode)
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - ports
+     - top
+     - slice
+     - derivation
+   * - ingress, input
+     - 500 ps
+     - 520 ps
+     - 500 + 20
+   * - egress, output
+     - 445 ps
+     - 465 ps
+     - 445 + 20
+   * - client data, output
+     - 555 ps
+     - 575 ps
+     - 555 + 20, with the consumer across the die
+   * - client credit, input
+     - 555 ps
+     - 575 ps
+     - 555 + 20
+   * - ``cfg_*``, ``sweep_*``, ``timestamp_epoch``, ``rst_n``, input
+     - none (internal)
+     - 444 ps
+     - 40% of 1,111 ps
+   * - ``event_*``, output
+     - none (internal)
+     - 444 ps
+     - 40% of 1,111 ps
+   * - AHB-Lite, both ways
+     - 1,000 ps against ``hclk``
+     - none
+     - top only
+   * - scan ports, every mode
+     - 30%
+     - 30%
+     - of the period (333 ps in func, 3 ns in shift)
+
+In ``shift`` mode every port has 30% of the 10 ns period. Inside the slice the ingress register has
+1,111 - 33 - 520 = 558 ps from the pin, the egress registers 613 ps to the pin, and the client registers
+503 ps.
+
+Cycle-6 loop
+------------
+
+The cycle-6 path starts at the SRAM clock and at the write-back registers that feed the bypass, runs
+through the bypass, the compares and the victim choice, and ends at the result and write-back registers. It
+must close in one cycle. Because the late change routes the per-way sign into the
+decision, the base revision must close it with at least 100 ps of slack at SS.
+
+.. list-table:: Cycle-6 budget
+   :header-rows: 1
+   :widths: 76 24
+
+   * - item
+     - ps
+   * - period
+     - 1,111
+   * - setup uncertainty
+     - -33
+   * - SRAM clock to output, 218 typical with the 10% derate
+     - -240
+   * - capture setup and the derate on the clock paths (planning estimate)
+     - -72
+   * - logic and wire available
+     - 766
+   * - reserve for the late change
+     - -100
+   * - limit for the base revision
+     - 666
+   * - planned logic, about 12 levels at 45 ps (LVT at SS)
+     - 540
+   * - planned wire across the SRAM block
+     - 75
+   * - planned slack above the reserve
+     - 51
+
+The 12 levels are the bypass select, the widest of the parallel compares (the sign of the 32-bit difference
+of sequence numbers, next to the 23-bit tag compare, the equality compare and the pairwise age signs), the
+hit and victim priority, and the write-enable select. Choosing the oldest way by subtracting each age
+from the epoch would take 18 levels, 810 ps of logic and 885 ps in all, about 120 ps short of the
+766 ps before any reserve.
+
+Floorplan
+=========
+
+Slice
+-----
+
+The slice core is sized from the synthesized standard-cell area. Scan flops are 25% larger than plain ones
+(1.35 um against 1.08 um wide in the kit) and repair, the clock tree and the SRAM hold buffers add 8 to 24%,
+so the routed standard-cell area is taken as 1.3 times the synthesized area. The SRAMs do not grow and are
+added as they are. The core is sized for 53% utilization after routing, in a 2:1 rectangle.
+
+.. list-table:: Slice core (planning estimate, replaced after the first synthesis)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - quantity
+     - value
+   * - synthesized standard-cell area (about 24,000 cells at 0.135 um2)
+     - 3,230 um2
+   * - routed standard-cell area, x 1.3
+     - 4,200 um2
+   * - SRAMs, 8 x 8.36 x 33.6 um
+     - 2,247 um2
+   * - core area, (4,200 + 2,247) / 0.53
+     - 12,160 um2
+   * - core at 2:1, height sqrt(12,160 / 2)
+     - 156 x 78 um
+
+The synthesized figure is a planning estimate. Once the first slice synthesis is recorded in runs/, its
+area replaces the 3,230 um2 above, and the core follows from the same rule. Two stacked SRAMs are 67.2 um
+tall, which a 2:1 core at 53% reaches at a routed standard-cell area of about 2,600 um2. Below that, the SRAMs
+move to one row of four facing pairs along the south edge.
+
+The eight SRAMs stand in four columns of two in the middle of the core, flush with the south edge:
+A (MY), a 14 um channel, B (R0), C (MY), a 14 um channel, D (R0). The kit places every SRAM pin on the left
+edge in M4, so each pair faces its channel and B and C stand back to back. The block is
+4 x 8.36 + 2 x 14 = 61.44 um wide and 67.2 um tall, and it is centred, (156 - 61.44) / 2 = 47.28 um from
+either side. The flow-state unit sits in and just north of the two channels. The parser, checksum, hash and
+delay stages 1 to 4 lie west of the block, and stages 5 to 10, the decision gating and the egress and client
+registers east of it. The beat crosses from stage 4 to stage 5 over the SRAMs on M6 in one stage, about
+65 um. Over its 67.2 um height M6 offers 1,050 tracks at a pitch of 0.064 um for the 290 bits.
+
+Each channel is 14 um wide because it must carry every SRAM net out of the block. A channel faces four SRAMs
+with 144 signal pins each (64 read data, 64 write data, two 7-bit addresses and two enables, with the write
+mask tied in place and the clocks from the tree), 576 nets in all. M3 at 0.036 um and M5 at 0.048 um give
+27.8 + 20.8 = 48.6 vertical tracks per um, and about 41 per um once 15% is left for straps and vias, so
+576 / 41 = 14 um carries every net north even with no logic in the channel. The channel also holds the tap
+cells and the hold buffers. Each SRAM has 80 inputs with a hold time of 50 ps, 55 ps with the derate, which
+takes two or three hold buffers each at FF, about 50 um2 in a channel of 940 um2.
+
+.. list-table:: Slice floorplan (um, origin at the south-west corner of the slice)
+   :header-rows: 1
+   :widths: 46 10 10 10 10 14
+
+   * - object
+     - x0
+     - y0
+     - x1
+     - y1
+     - orientation
+   * - slice outline and core
+     - 0
+     - 0
+     - 156.00
+     - 78.00
+     -
+   * - west region: parser, checksum, hash, stages 1 to 4
+     - 0
+     - 0
+     - 47.28
+     - 78.00
+     -
+   * - way 0 (column A, south)
+     - 47.28
+     - 0
+     - 55.64
+     - 33.60
+     - MY
+   * - way 1 (column A, north)
+     - 47.28
+     - 33.60
+     - 55.64
+     - 67.20
+     - MY
+   * - channel 1: flow-state unit, ways 0 to 3
+     - 55.64
+     - 0
+     - 69.64
+     - 67.20
+     -
+   * - way 2 (column B, south)
+     - 69.64
+     - 0
+     - 78.00
+     - 33.60
+     - R0
+   * - way 3 (column B, north)
+     - 69.64
+     - 33.60
+     - 78.00
+     - 67.20
+     - R0
+   * - way 4 (column C, south)
+     - 78.00
+     - 0
+     - 86.36
+     - 33.60
+     - MY
+   * - way 5 (column C, north)
+     - 78.00
+     - 33.60
+     - 86.36
+     - 67.20
+     - MY
+   * - channel 2: flow-state unit, ways 4 to 7
+     - 86.36
+     - 0
+     - 100.36
+     - 67.20
+     -
+   * - way 6 (column D, south)
+     - 100.36
+     - 0
+     - 108.72
+     - 33.60
+     - R0
+   * - way 7 (column D, north)
+     - 100.36
+     - 33.60
+     - 108.72
+     - 67.20
+     - R0
+   * - north strip: flow-state unit, north port registers
+     - 47.28
+     - 67.20
+     - 108.72
+     - 78.00
+     -
+   * - east region: stages 5 to 10, decision, egress and client registers
+     - 108.72
+     - 0
+     - 156.00
+     - 78.00
+     -
+
+The floorplan script snaps these coordinates to the placement grid (rows of 0.270 um, sites of 0.054 um),
+which moves an edge by less than one row. A keep-out of 1.0 um surrounds the SRAM block on its west, east
+and north sides and lines both sides of each channel. There is none between the stacked SRAMs of a column,
+between B and C, or along the south edge.
+
+The ingress pins (290) are on the west edge and the egress and client pins with ``client_credit`` (583) on
+the east edge, all in M4 and spread evenly along the edge. On the east edge ``egress_tdata[i]`` and
+``client_tdata[i]`` stand side by side, and so do the other pairs, because both registers load from the same
+stage 9 bit. The other 60 pins (clock, reset, configuration, sweep, epoch, events and scan) are on the north
+edge in M5, between x = 50 and x = 106 um, with ``clk`` in the middle.
+
+Top
+---
+
+The slices are stacked in R0 with ``u_slice0`` at the south. A plain channel of 6 um lies north of each
+slice and holds that slice's ``fmon_slice_link``, the repeaters of the north-south nets and the clock buffers.
+The eighth channel lies between ``u_slice7`` and the north region. The top's own logic is in a north region of
+30 um. The die is derived from the slice outline.
+
+.. list-table:: Top stack and die (the slice outline from the slice table above)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - quantity
+     - value
+   * - top's own synthesized area, about 12,000 cells with 4,160 counter flops (planning estimate)
+     - 2,000 um2
+   * - routed at x 1.3 and 53%, 2,000 x 1.3 / 0.53
+     - 4,900 um2
+   * - north region, 4,900 / 172 rounded up
+     - 30 um
+   * - stack height, 8 x (78 + 6) + 30
+     - 702 um
+   * - die width, 156 + 2 x 8
+     - 172 um
+   * - die
+     - 172 x 702 um
+
+A channel carries one link (42 flops), repeaters for up to 8 x 42 = 336 nets and a few clock buffers, about
+50 um2 against the 690 um2 of rows between its 1.0 um keep-outs. Its width is set by the keep-outs and the
+rows, not by its cells, and stays at half the 12 um limit. The 8 um strips west and east of the slices hold the
+port buffers (290 a slice on the west side, 583 on the east side, about 43 um2 in the east strip of one
+slice), so the nets to the slice pins are a few micrometres long. North-south nets between the north region
+and the links run on M7 over the slices. Each slice has 42 of them (26 towards the slice, 16 events back), so
+at most 7 x 42 = 294 cross a slice, against 2,437 M7 tracks across its width.
+
+.. list-table:: Top floorplan (um, origin at the south-west corner of the die)
+   :header-rows: 1
+   :widths: 46 14 14 12 14
+
+   * - object
+     - x0
+     - y0
+     - x1
+     - y1
+   * - die
+     - 0
+     - 0
+     - 172
+     - 702
+   * - ``u_slice`` k (R0), k = 0 to 7
+     - 8
+     - 84 k
+     - 164
+     - 84 k + 78
+   * - channel k: ``fmon_slice_link`` k, repeaters
+     - 0
+     - 84 k + 78
+     - 172
+     - 84 k + 84
+   * - north region: AHB-Lite, registers, crossings, counters, sweep, timestamp
+     - 0
+     - 672
+     - 172
+     - 702
+   * - west strip: ingress port buffers
+     - 0
+     - 0
+     - 8
+     - 672
+   * - east strip: egress and client port buffers
+     - 164
+     - 0
+     - 172
+     - 672
+
+Ingress ports are on the west edge and egress, client and credit ports on the east edge, each at the height
+of its slice pin (84 k plus the pin's y in the slice) on the same M4 track. The AHB-Lite, clock, reset and
+scan ports (113) are on the north edge.
+
+Clocking
+========
+
+In the slice, ``clk`` enters at the middle of the north edge. The slice's own tree drives about 4,500 flops
+(planning estimate), the 16 SRAM clock pins and 11 clock gates. The SRAM clock pins are on the macros' pin edges at y = 31.7 and
+65.3 um, in the channels where the flow-state unit sits. The tree keeps the clock-pin slew at most 60 ps at
+the typical corner, and the port registers (ingress, egress, client, north ports) within 30 ps of their mean
+arrival. The slice's Liberty view gives the insertion delay of its tree.
+
+At the top, ``clk`` enters at the north edge. Its tree drives the north region, the link registers in each
+channel and the eight slice ``clk`` pins, and balances each slice pin early by the slice's insertion delay, so
+the link registers and the slice's port registers see the same edge. The north-side ports have 444 ps each
+way, for a path of a few micrometres, so any skew left there costs slack only. ``hclk`` enters at the north
+edge and reaches only the north region. Both trees are built for the slow corner.
+
+Power
+=====
+
+The slice uses M1 and M2 rails, M5 and M6 straps, and its M6 straps as its supply pins. The SRAM supply
+stripes in M4 join the M5 straps above them. The top joins the slices' M6 pins with M7 straps over the
+slices, and feeds its own cells in the channels, strips and north region through M1 and M2 rails and the same
+M7 straps. The M7 straps are the top's supply pins along their length. The IR-drop limit of 3% per rail is
+shared out as 1.0% in the slice and 2.0% at the top, because the drops add.
+
+.. list-table:: Power (planning estimate at the typical corner, 0.7 V)
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - item
+     - power
+     - note
+   * - SRAMs of one slice
+     - 20.0 mW
+     - 8 x 2.5 mW, as required
+   * - logic and clock tree of one slice
+     - about 10 mW
+     - estimate
+   * - one slice
+     - about 30 mW
+     - about 43 mA
+   * - top's own logic
+     - about 5 mW
+     - estimate
+   * - top in all
+     - about 245 mW
+     - about 350 mA
+   * - IR budget, slice and top
+     - 7 mV and 14 mV
+     - 1.0% and 2.0% of 0.7 V
+
+The figures are estimates until the slice's and the top's sign-off power runs replace them. The top's IR
+analysis loads each slice with the power of the slice's own sign-off run, as settled in the cases above.
+
+Test and clock gating
+=====================
+
+Both levels have full scan. Each slice has eight chains (about 560 flops each, planning estimate). The top
+strings chain k of every slice through ``u_slice0`` to ``u_slice7``, about 4,500 flops, and adds two chains
+on ``clk`` (about 2,400 flops each) and one on ``hclk`` (about 250). No chain mixes the two clocks and no
+chain ends on the first stage of a synchronizer. At 100 MHz the longest chain loads in 45 us. Scan ports
+stand in the RTL from the start, with outputs tied low until insertion.
+
+The resets are synchronous, so a shifting flop ignores them and no reset needs a test control. Shifting can
+write the SRAMs arbitrarily, and the table clear after the next reset removes whatever was written.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``fmon_clock_gate``, with SE on ``scan_enable``, so every gate
+is open during shift. A slice has 11 gates: one for the ``tdata`` and ``tkeep`` bits of each delay stage 1 to
+9, and one each for the egress and client output registers, which share an enable. The enable of a stage is
+its incoming beat-present bit. A gated flop that has a reset has the reset in its gate enable. The gated bits
+are not reset. The top has no clock gates.
+
+Late change
+===========
+
+The late change forwards a segment that lies behind the expected number in 32-bit serial-number arithmetic,
+without a copy, instead of dropping it. It awaits the customer's approval, so the base revision drops such
+segments and both revisions ship. The change lands as an ECO script on the routed slice, proved equivalent to
+the changed RTL (a patch applied to a copy) and signed off again at both levels with the same limits.
+
+The base revision is built for it. The per-way sign of seq - expected already exists for
+``event_behind``, the decision already has the outcome "forward without copy", and the class is registered
+at the end of cycle 6. The change sets the forward bit for the behind class in the decision unit, a few gates
+in cycle 7, and the segment still counts as ``event_behind``, so no pin changes. The 100 ps reserve on the
+cycle-6 loop stays in case the netlist has merged the drop term into cycle 6, and sites near the flow-state
+unit stay free. The clock tree, the SRAM placement, the partition outline and pins, and the top are frozen.
+At most 250 cells are added or moved, and new flops join existing clock leaves and scan chains.
+
+Planning figures
+================
+
+The figures below are planning estimates. Each is replaced by the named run once that run is recorded in
+runs/, and the sizes derived from it are then recomputed by the rules above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 22 36
+
+   * - figure
+     - planning value
+     - replaced by
+   * - slice synthesized standard-cell area and cell count
+     - 3,230 um2, 24,000 cells
+     - first slice synthesis
+   * - slice core
+     - 156 x 78 um
+     - the rule above, from the first synthesis
+   * - top's own synthesized area and cell count
+     - 2,000 um2, 12,000 cells
+     - first top synthesis
+   * - cycle-6 loop, setup and clock-path allowance, levels, slack above the reserve
+     - 72 ps, 12 levels, 51 ps
+     - slice synthesis and placement at SS
+   * - top port buffer and wire to the slice pin
+     - 20 ps
+     - top placement run
+   * - slice and top power
+     - 30 mW and 245 mW
+     - sign-off power runs of each level
+   * - scan chain lengths
+     - 560, 4,500, 2,400, 250 flops
+     - scan insertion of each level
+   * - wait states of a counter or timestamp read
+     - about 8 ``hclk`` cycles
+     - the top bench's ``ahb`` run
+
+Verification
+============
+
+A Python reference model gives the expected egress, client and counter results, and computes the checksum
+and the hash as defined above. Each level has a self-checking SystemVerilog testbench written from this
+specification and *Ailanthus-FMON interface*.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - bench
+     - run
+     - purpose
+   * - slice
+     - ``smoke``
+     - a few TCP and non-TCP packets through every outcome
+   * - slice
+     - ``workload``
+     - sustained minimum-size traffic, printing the throughput and latency figures and giving the activity
+       for power
+   * - slice
+     - ``headers``
+     - VLAN tags, IPv4 options, IPv6, fragments, truncated and malformed headers
+   * - slice
+     - ``churn``
+     - SYN allocation, full sets, eviction of the oldest way, FIN and RST
+   * - slice
+     - ``credit``
+     - credit count, pulses meeting copies, the limit of 63, credits from cycle R
+   * - slice
+     - ``checksum``
+     - good and bad sums, odd lengths, padding, frames cut short
+   * - slice
+     - ``reset``
+     - reset in mid-packet and on an idle link, discard rule, table clear
+   * - slice
+     - ``r1``
+     - a two-beat packet, three idle cycles and an out-of-order segment
+   * - slice
+     - ``gap``
+     - a ``tvalid`` gap before beat 2
+   * - slice
+     - ``alias``
+     - tuples built to share a set and tag with a tracked flow
+   * - top
+     - ``smoke``
+     - register access and traffic through every slice
+   * - top
+     - ``workload``
+     - sustained traffic on all slices, throughput and power activity
+   * - top
+     - ``ahb``
+     - every register, ERROR responses, wait states within the bound
+   * - top
+     - ``counters``
+     - counters against the model, low and high words read while counting
+   * - top
+     - ``core_reset``
+     - core reset alone in mid-traffic and during a counter read, with credits and accesses in the first
+       cycles after it
+   * - top
+     - ``fabric_reset``
+     - fabric reset alone in mid-traffic, with a write in the first ``hclk`` cycle after it
+   * - top
+     - ``resets_together``
+     - both resets at their minimum lengths, from a random state and in each cycle of a crossing
+   * - top
+     - ``sweep``
+     - the tightest legal sweep setting, no way older than the timeout survives a round
+   * - top
+     - ``reenable``
+     - disable and re-enable under traffic, no stale entry survives
