@@ -405,7 +405,10 @@ forwarded whole or dropped whole. ``egress_tuser`` is high only on the last beat
 whose checksum is bad. While ``egress_tvalid`` is low, ``egress_tlast`` and ``egress_tuser`` are low.
 ``egress_tdata`` and ``egress_tkeep`` show, 10 cycles later, every beat that was at the ingress pins with
 ``tvalid`` high while the slice was out of reset, whether it was forwarded, dropped or discarded, and hold
-their value in every other cycle. They are unknown until the first such beat after power-up.
+their value in every other cycle. They are unknown until the first such beat after power-up. A reset stops
+the beats that are still in the delay line. When ``rst_n`` is first low at the pin in cycle t, a beat from
+cycle t - 8 or earlier still reaches these pins, a later beat never does, and the pins hold the last beat
+that reached them until the first beat taken after the reset arrives.
 
 Client. A copied packet appears at the client port in the same cycles as at the egress port.
 ``client_tdata`` and ``client_tkeep`` equal ``egress_tdata`` and ``egress_tkeep`` in every cycle.
@@ -424,9 +427,13 @@ Configuration, sweep and epoch
 ==============================
 
 The slice registers every north-side input in every cycle. A packet uses the values of ``cfg_enable`` and
-``cfg_client_enable`` that were at the pins in its cycle 0. The sweep uses ``cfg_age_timeout`` and
-``timestamp_epoch`` as registered in its slot, and a lookup writes the epoch as registered in its cycle 6. A
-0-to-1 change of the enable that a packet uses starts the table clear, as does every reset.
+``cfg_client_enable`` that were at the pins in its cycle 0. A lookup has its slot in cycle 5 of its packet.
+A sweep whose pulse is at the pins in cycle t has its slot in cycle t + 1, or in cycle t + 2 when cycle
+t + 1 is the slot of a lookup. Lookups and sweeps use the registered epoch and timeout as they stand in
+the slot, which hold the values that were at the pins one cycle before. A lookup therefore writes as its
+age the ``timestamp_epoch`` of cycle 4 of its packet, and a sweep forms its expire value from
+``timestamp_epoch`` and ``cfg_age_timeout`` as they were at the pins in the cycle before its slot. A 0-to-1
+change of the enable that a packet uses starts the table clear, as does every reset.
 
 ``sweep_valid`` is a one-cycle pulse, and two pulses are at least 4 cycles apart. A pulse while the previous
 one is still pending is outside this interface, and its outcome is not specified. ``sweep_set`` is valid with
@@ -496,7 +503,8 @@ Every event output is registered. A packet discarded after reset raises no event
    * - 12
      - ``event_expired``
      - the number of ways that a sweep freed (a count, 4 bits)
-     - once, in one of cycles t + 1 to t + 4 after the pulse at the pins in cycle t (the exact cycle is free)
+     - once, in cycle t + 4 after the pulse at the pins in cycle t, or t + 5 when cycle t + 1 is the slot of a
+       lookup
 
 Each packet raises ``event_packet`` and exactly one of indices 1, 2, 5, 6, 7 and 8. A sweep that frees
 nothing, or that is ignored during a clear, leaves ``event_expired`` at 0.

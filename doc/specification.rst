@@ -222,7 +222,7 @@ index. An entry holds valid in bit 63, the tag in bits 62 to 40, the age in bits
 sequence number in bits 31 to 0. The age is the 8-bit epoch of the last update. A way hits when it is valid
 and its tag equals the lookup's tag. A lookup is made for every TCP packet of an enabled slice while the
 table is not clearing. The epoch that a lookup writes is the slice's register of ``timestamp_epoch`` in
-cycle 6.
+cycle 5, the lookup's slot, which holds the value that was at the pins in cycle 4.
 
 .. list-table:: Lookup rules
    :header-rows: 1
@@ -285,9 +285,11 @@ request, at most one at a time, and serves it in the next slot that has no looku
 all ways of the set. A request at the pins in cycle t is registered and offered in cycle t + 1. Because
 lookups are at least two cycles apart, it is served in cycle t + 1 or t + 2. A way is freed when it is valid
 and its age is at or before expire = (epoch - ``cfg_age_timeout``) mod 256, that is when
-(expire - age) mod 256 < 128. The expire value is formed from the slice's epoch and timeout registers, so
-the compare in cycle 6 has no subtraction in series. ``event_expired`` gives the number of ways freed, for
-one cycle, within four cycles of the pulse at the pins. Sweeps run whether or not the slice is enabled.
+(expire - age) mod 256 < 128. The expire value is formed in the slot, so the compare in cycle 6 has no
+subtraction in series. It uses the slice's epoch and timeout registers, which hold the values that were at
+the pins in the cycle before the slot. ``event_expired`` gives the number of ways freed, for one cycle,
+three cycles after the slot. That is cycle t + 4 for a request at the pins in cycle t, or t + 5 when a
+lookup takes cycle t + 1. Sweeps run whether or not the slice is enabled.
 
 The sweep bound keeps every age exact in 8-bit serial-number arithmetic. A way that was last updated d
 epochs ago must be freed before d reaches 128. A set is visited once per round of 128 x I cycles, where I is
