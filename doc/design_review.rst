@@ -94,9 +94,10 @@ First review
        (0x0_FFFF_FFFF read as 0x1_FFFF_FFFF).
      - medium
      - The low-word read snapshots the whole counter and the high word is served from that snapshot.
-     - planned: top ``counters`` (low then high word read while the counter counts, against the model). The
-       carry into bit 32 takes 2^32 events, which simulation does not reach, so that exact case stays
-       unchecked until a proof of the snapshot path covers it
+     - top ``counters`` (low then high word read while the counter counts, against the model), and the
+       proof of the snapshot path in *Formal proofs of the counter snapshot* (``make formal``), which covers
+       the carry into bit 32 that simulation cannot reach. A fabric reset during a snapshot read is not in
+       the proof
    * - R9
      - The retransmission change needs the sign of seq - expected for the hit way. Comparators in every way
        cost about 740 cells, and one comparator behind a 32-bit way mux about 250 cells and 19 levels.
