@@ -95,7 +95,7 @@ First review
      - medium
      - The low-word read snapshots the whole counter and the high word is served from that snapshot.
      - top ``counters`` (low then high word read while the counter counts, against the model), and the
-       proof of the snapshot path in *Formal proofs of the counter snapshot* (``make formal``), which covers
+       proof of the snapshot path in *Ailanthus-FMON formal verification* (``make formal``), which covers
        the carry into bit 32 that simulation cannot reach. A fabric reset during a snapshot read is not in
        the proof
    * - R9
