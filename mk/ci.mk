@@ -1,0 +1,29 @@
+# landing checks
+CI_FUNCTION := lock,design,bench,mutants
+
+.PHONY: ci ci-function-slice ci-function-top ci-flow ci-early ci-floorplan
+
+ci-function-slice:
+	signoff run signoff/fmon_slice.toml --only $(CI_FUNCTION) -j 4 --out build/signoff/ci_fmon_slice_function
+
+ci-function-top:
+	signoff run signoff/fmon_top.toml --only $(CI_FUNCTION) -j 4 --out build/signoff/ci_fmon_top_function
+
+# the slice through global placement, with the flow's checks of both modes, then detailed placement
+ci-flow:
+	$(MAKE) slice-place
+
+ci-early: ci-flow
+	signoff run signoff/fmon_slice.toml --early build/flow/fmon_slice/3_2_detail_place.odb --out build/signoff/ci_fmon_slice_early
+	$(MAKE) top-synth
+	signoff run signoff/fmon_top.toml --early build/flow/fmon_top/1_synth.v --out build/signoff/ci_fmon_top_early
+
+ci-floorplan: ci-flow
+	$(MAKE) slice-check-floorplan
+	$(MAKE) slice-check-floorplan-damaged
+	$(MAKE) slice-flow-check-damaged
+
+ci:
+	$(MAKE) -j 2 --output-sync=target ci-function-slice ci-function-top
+	$(MAKE) ci-early
+	$(MAKE) ci-floorplan

@@ -1,0 +1,8 @@
+run,date,commit,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,note
+slice-trial-1,2026-12-25,2c6bfdd,fmon_slice,detailed placement,1.8,0.0,-3.0,0,not routed,3338.5,growth 1.3 (core 148.500 x 74.520 um); the resizer strung scan_enable through 17 buffers; placed utilization 50.5%
+slice-trial-2,2026-12-25,2c6bfdd,fmon_slice,detailed placement,254.6,0.0,-11.4,0,not routed,3365.5,scan enable tree by location; placed utilization 50.7% above the 49% placement bound
+slice-trial-3,2026-12-25,2c6bfdd,fmon_slice,detailed placement,254.0,0.0,-9.7,0,not routed,3367.9,growth 1.4 (core 151.956 x 76.140 um) and a 2.16 um margin all round; placed utilization 48.5%
+slice-trial-4,2026-12-25,2c6bfdd,fmon_slice,global placement (flow check failed),,,,,not routed,,die equal to the core; the south and north edge rails were left unconnected (PSM-0038)
+slice-trial-5,2026-12-25,2c6bfdd,fmon_slice,detailed placement (floorplan check failed),257.2,0.0,-7.1,0,not routed,3368.0,no west and east margin; the rails became supply pins on M1 and M2
+slice-trial-6,2026-12-25,2c6bfdd,fmon_slice,detailed placement,254.5,0.0,-7.0,0,not routed,3367.0,core 151.956 x 76.140 um in a die of 154.116 x 80.460 um; one TIEHI drove all 512 write-mask pins and 8 buffers were left driving nothing
+slice-trial-7,2026-12-25,2c6bfdd,fmon_slice,detailed placement,257.5,0.0,-6.5,0,not routed,3389.0,a tie for every load and no idle cell; placed utilization 48.7%; flow and floorplan checks pass
