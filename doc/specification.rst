@@ -275,7 +275,27 @@ read data in that case, because the bypass supplies the entry.
 The ordering rules are model-checked in Murphi before the flow-table RTL is written, with one model of the
 per-flow segment rules and one of the cycle-6 pipeline with its two-deep bypass and the sweep slot. What the
 models found, the decisions their writer made, and what they leave out are given in *Flow-table models*.
-Until those runs are recorded, the rules in this section stand as written and no model result is claimed.
+The pipeline model found no counterexample. The segment model found two rule gaps that stand as
+specified behaviour, each with a bench case: a delayed duplicate SYN re-allocates the hit way and moves the
+expected number back, so later segments are ahead and dropped until the way is freed; and in the base
+revision a segment lost after the monitor is retransmitted behind the expected number and is always
+dropped, which the late change removes.
+
+The models settled these rules, which hold in both revisions:
+
+- A SYN on a tracked flow rewinds it to the SYN's next expected number.
+- An out-of-order FIN or RST does not free the way, and a behind segment never updates it.
+- A zero-length in-order segment renews the age.
+- Eviction, expiry, a clear or a reset ends a copy stream without a FIN, so the next copy of that flow is
+  its SYN.
+- A way can be freed (timeout - 1) x 2^shift + 1 cycles after its last renewal, and a timeout of 0 frees
+  every valid way. The exact age bound is timeout + sweep round <= 128 epochs, so the register rule keeps
+  one epoch of margin.
+- The bypass works per way, newest first: the write in flight, then the write at the read's own edge,
+  then the SRAM data.
+- When a clear starts without a reset, an operation issued before it completes on the old table and only
+  its write-back is dropped. An untracked lookup during the clear still reads the SRAM, and the data is
+  never used.
 
 Sweep
 -----
