@@ -458,6 +458,8 @@ payload is in bytes.
    e. seq 1001 with 100 bytes gives ``event_in_order`` and is forwarded and copied a second time.
    f. seq 1101 with 100 bytes gives ``event_in_order`` and is forwarded and copied.
 
+   The slice testbench holds this case at the end of its ``churn`` run.
+
 2. Retransmission after a loss behind the monitor, with the age renewed by an acknowledgement.
    ``cfg_age_timeout`` is 2, and the epoch is given for each step.
 
@@ -473,6 +475,8 @@ payload is in bytes.
    h. seq 5001 with 100 bytes gives ``event_untracked`` and is forwarded without copy in both
       revisions.
 
+   The slice testbench holds this case, for the base revision, at the end of its ``aging`` run.
+
 3. Sweep between two lookups of one flow (both bypass registers and their order).
    ``cfg_age_timeout`` is 0, and the packets are two beats long and back to back.
 
@@ -486,11 +490,15 @@ payload is in bytes.
    A design without the bypass from the write in flight frees nothing in step b. A design that
    prefers the older bypass entry finds A in step c.
 
+   The slice testbench holds this case near the end of its ``churn`` run.
+
 4. Lookups of one flow two cycles apart (the bypass of the write at the read's edge).
 
    a. A SYN of flow A at seq 9000 with its lookup in slot t gives ``event_syn``.
    b. seq 9001 of flow A with 10 bytes and its lookup in slot t + 2 gives ``event_in_order``.
    c. seq 9011 of flow A with 10 bytes and its lookup in slot t + 4 gives ``event_in_order``.
+
+   The slice testbench holds this case as the last steps of its ``churn`` run.
 
 5. The end of the clear after a core reset, with the link busy. S is the clear's first cycle.
 
@@ -504,6 +512,10 @@ payload is in bytes.
 
    A lookup in cycle S + 128 may give either outcome, and a bench that places one there must
    accept both.
+
+   The slice testbench holds this case at the end of its ``clear`` run. There ``cfg_enable`` stays
+   high through both resets, so S is the cycle R + 2 (R as in *Ailanthus-FMON interface*, Resets),
+   in which the enable in force restarts the clear.
 
 Running the models
 ------------------

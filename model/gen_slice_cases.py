@@ -20,8 +20,8 @@ from dataclasses import replace
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
-from fmon_slice_model import (ACK, EVENTS, FIN, RST, SETS, SYN, Cycle, FlowTable, Packet, SliceModel,  # noqa: E402
-                              beats, flow_hash, flow_key, parse)
+from fmon_slice_model import (ACK, EVENTS, FIN, RST, SETS, SYN, AmbiguousCase, Cycle, FlowTable, Packet,  # noqa: E402
+                              SliceModel, beats, flow_hash, flow_key, parse)
 
 ROOT = os.path.dirname(HERE)
 OUT = os.path.join(ROOT, "tests", "cases", "slice")
@@ -45,6 +45,8 @@ class Script:
         self.sweeps = {}
         self.resets = set()
         self.window = None
+        self.steps = []
+        self.swept = []
 
     @property
     def now(self):
@@ -97,6 +99,14 @@ class Script:
 
     def sweep(self, index, cycle=None):
         self.sweeps[self.now if cycle is None else cycle] = index & 0x7F
+
+    def expect(self, label, start, outcome, copy, evict=False):
+        """The result that check_case requires of the packet that starts in cycle ``start``."""
+        self.steps.append((label, start, outcome, copy, evict))
+        return start
+
+    def expect_sweep(self, label, cycle, expired, slot=None):
+        self.swept.append((label, cycle, expired, slot))
 
     def finish(self, tail=20):
         last = max([self.now] + [c + 1 for c in self.credits] + [c + 1 for c in self.sweeps]
@@ -894,6 +904,45 @@ def case_churn():
                 packet = flow.packet(seq=flow.seq - rng.randrange(1, 1 << 31), advance=False)
             s.send(packet)
             s.idle(rng.choice((0, 0, 0, 1, 2)))
+    s.idle(8)
+
+    # duplicate SYN rewinds a tracked flow (bench case 1)
+    s.grant(30)
+    s.idle(6)
+    rewound = Flow(rng, 4)
+    rewound.seq = 1000
+    s.expect("case 1a", s.send(rewound.syn()), "syn", True)
+    s.expect("case 1b", s.send(rewound.packet(length=100)), "in_order", True)
+    second_syn = s.expect("case 1c", s.send(rewound.syn(seq=1000)), "syn", True)
+    ahead = s.expect("case 1d", s.send(rewound.packet(seq=1101, length=100, advance=False)), "ahead", False)
+    s.rewind = (second_syn, ahead)
+    s.expect("case 1e", s.send(rewound.packet(length=100)), "in_order", True)
+    s.expect("case 1f", s.send(rewound.packet(length=100)), "in_order", True)
+    s.idle(8)
+
+    # sweep between two lookups of one flow (bench case 3)
+    s.configure(age_timeout=0)
+    s.idle(4)
+    lone = Flow(rng, 4)
+    lone.seq = 7000
+    first = s.now
+    s.sweep(lone.set, first + 4)
+    s.expect("case 3a", s.send(lone.syn()), "syn", True)
+    after = s.expect("case 3c", s.send(lone.packet(length=10)), "untracked", False)
+    s.expect_sweep("case 3b", first + 4, 1, first + 6)
+    s.split = (after, first + 4)
+    assert after == first + 2
+    s.idle(8)
+
+    # lookups of one flow two cycles apart (bench case 4)
+    s.configure(age_timeout=100)
+    s.idle(4)
+    paced = Flow(rng, 4)
+    paced.seq = 9000
+    first = s.expect("case 4a", s.send(paced.syn()), "syn", True)
+    s.expect("case 4b", s.send(paced.packet(length=10)), "in_order", True)
+    last = s.expect("case 4c", s.send(paced.packet(length=10)), "in_order", True)
+    assert last == first + 4
     return s.finish()
 
 
@@ -945,6 +994,38 @@ def case_aging():
     for flow in flows:
         align()
         s.send(flow.packet())
+    s.idle(8)
+
+    # retransmission after a loss behind the monitor, with the age renewed by an acknowledgement (bench case 2)
+    def epoch(value):
+        s.idle(6)
+        s.configure(epoch=value)
+        s.idle(3)
+
+    s.epoch_of = None
+    s.configure(epoch=10, age_timeout=2)
+    s.grant(10)
+    s.idle(12)
+    lost = Flow(rng, 4, avoid={flow.set for flow in flows})
+    lost.seq = 5000
+    s.expect("case 2a", s.send(lost.syn()), "syn", True)
+    s.idle(4)
+    s.expect("case 2b", s.send(lost.packet(length=100)), "in_order", True)
+    epoch(11)
+    s.expect("case 2c", s.send(lost.packet(seq=5001, length=100, advance=False)), "behind", False)
+    epoch(12)
+    renewal = s.expect("case 2d", s.send(lost.packet(length=0)), "in_order", True)
+    s.idle(8)
+    s.renewal = (renewal, s.now)
+    s.expect_sweep("case 2e", s.now, 0)
+    s.sweep(lost.set)
+    s.idle(8)
+    s.expect("case 2f", s.send(lost.packet(seq=5001, length=100, advance=False)), "behind", False)
+    epoch(14)
+    s.expect_sweep("case 2g", s.now, 1)
+    s.sweep(lost.set)
+    s.idle(8)
+    s.expect("case 2h", s.send(lost.packet(seq=5001, length=100, advance=False)), "untracked", False)
     return s.finish()
 
 
@@ -1479,6 +1560,36 @@ def case_clear():
         s.stale_sweeps.append(s.now)
         s.sweep(index)
         s.idle(5)
+    s.idle(8)
+
+    # the end of the clear after a core reset, with the link busy (bench case 5)
+    s.configure(enable=1, age_timeout=100)
+    s.idle(4)
+    ending = Flow(rng, 4)
+    neighbour = Flow(rng, 4)
+    s.reset(4)
+    clear = s.now + 3
+    s.grant(12, start=s.now + 1)
+    s.idle(clear + 125 - 5 - s.now)
+    ending.seq = 100
+    first = s.expect("case 5, neighbour in S + 125", s.send(neighbour.syn()), "untracked", False)
+    s.expect("case 5a", s.send(ending.syn()), "untracked", False)
+    s.expect("case 5b", s.send(ending.packet(length=10)), "untracked", False)
+    s.expect("case 5, neighbour in S + 131", s.send(neighbour.syn()), "syn", True)
+    s.clear_edges = [(first, clear + 128, "late")]
+    assert first + 7 == clear + 127
+    s.idle(8)
+    s.reset(4)
+    clear = s.now + 3
+    s.grant(12, start=s.now + 1)
+    s.idle(clear + 127 - 5 - s.now)
+    ending.seq = 100
+    first = s.expect("case 5, neighbour in S + 127", s.send(neighbour.syn()), "untracked", False)
+    s.expect("case 5c", s.send(ending.syn()), "syn", True)
+    s.expect("case 5d", s.send(ending.packet(length=10)), "in_order", True)
+    s.expect("case 5, neighbour in S + 133", s.send(neighbour.packet()), "untracked", False)
+    s.clear_edges.append((first, clear + 128, "early"))
+    assert first + 7 == clear + 129
     return s.finish()
 
 
@@ -1529,13 +1640,58 @@ def summary(name, cycles, expects):
     print(f"{name}: {len(cycles)} cycles, {text} expired={expired}")
 
 
+def without_packet(cycles, record):
+    return [replace(cycle, tvalid=0, tlast=0) if t in record.cycles else cycle for t, cycle in enumerate(cycles)]
+
+
+def lands_in_open_slot(cycles, slot):
+    try:
+        SliceModel().run(cycles)
+    except AmbiguousCase as error:
+        return str(error).startswith(f"cycle {slot}: lookup in the slot where the table clear ends")
+    return False
+
+
+def check_steps(name, script, model):
+    records = {record.start: record for record in model.packets}
+    for label, start, outcome, copy, evict in script.steps:
+        record = records[start]
+        seen = (record.outcome, record.copy, record.forward, bool(record.result and record.result.evict))
+        wanted = (outcome, copy, outcome not in ("behind", "ahead"), evict)
+        assert seen == wanted and not record.no_credit, f"{name} {label}: got {seen}, not {wanted}"
+    sweeps = {sweep.cycle: sweep for sweep in model.sweeps}
+    for label, cycle, expired, slot in script.swept:
+        sweep = sweeps[cycle]
+        assert sweep.known and sweep.expired == expired, f"{name} {label}: {sweep.expired} ways expired"
+        assert slot is None or sweep.slot == slot, f"{name} {label}: sweep slot {sweep.slot}, not {slot}"
+
+
 def check_case(name, script, model):
     """Checks on the cases themselves: each run must show what it is meant to show."""
+    check_steps(name, script, model)
+    records = {record.start: record for record in model.packets}
+    if name == "churn":
+        second_syn, ahead = script.rewind
+        control = SliceModel()
+        control.run(without_packet(script.cycles, records[second_syn]))
+        assert {record.start: record for record in control.packets}[ahead].outcome == "in_order", \
+            "churn: without the duplicate SYN the segment after it must be in order"
+        after, sweep_cycle = script.split
+        control = SliceModel()
+        control.run([replace(cycle, sweep_valid=0) if t == sweep_cycle else cycle
+                     for t, cycle in enumerate(script.cycles)])
+        assert {record.start: record for record in control.packets}[after].outcome == "in_order", \
+            "churn: without the sweep the lookup after it must hit"
     if name == "workload":
         assert all(record.outcome in ("syn", "in_order") and record.copy for record in model.packets), \
             "workload: every segment must be tracked and copied"
     if name == "aging":
         assert all(sweep.known for sweep in model.sweeps if sweep.cycle + 5 <= len(script.cycles))
+        renewal, sweep_cycle = script.renewal
+        control = SliceModel()
+        control.run(without_packet(script.cycles, records[renewal]))
+        assert {sweep.cycle: sweep for sweep in control.sweeps}[sweep_cycle].expired == 1, \
+            "aging: without the acknowledgement the sweep must free the way"
         final = {}
         for record in model.packets:
             final[record.info.key] = record.outcome
@@ -1558,6 +1714,14 @@ def check_case(name, script, model):
         swept = {sweep.cycle: sweep for sweep in control.sweeps}
         assert all(swept[t].expired == 2 for t in script.stale_sweeps), \
             "clear: without the reset the sweeps must free the held ways"
+        for start, slot, shift in script.clear_edges:
+            idle = script.cycles[start - 1]
+            assert not (idle.tvalid or idle.credit or idle.sweep_valid) and idle.rst_n
+            if shift == "late":
+                moved = script.cycles[:start] + [idle] + script.cycles[start:]
+            else:
+                moved = script.cycles[:start - 1] + script.cycles[start:]
+            assert lands_in_open_slot(moved, slot), f"clear: one cycle {shift} does not reach slot {slot}"
     if name == "alias":
         hits = [record for record in model.packets
                 if record.info.tcp and record.info.key not in script.tracked and record.outcome != "untracked"]
