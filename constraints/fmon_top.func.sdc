@@ -65,8 +65,9 @@ set_max_delay $fabric_period -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 
 # scan, north: chains 0 to 9 on clk, chain 10 on hclk
-# the scan enable is timed against clk alone; at the hclk flops it falls under the bound of the
-# clk to hclk crossings
+# The scan enable is low in functional operation, so it is held at 0 here and the scan inputs of
+# every flop and slice carry no functional path. Shift mode holds it at 1.
+set_case_analysis 0 [get_ports scan_enable]
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 10} {incr chain} {

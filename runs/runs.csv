@@ -6,3 +6,7 @@ slice-trial-4,2026-12-25,2c6bfdd,fmon_slice,global placement (flow check failed)
 slice-trial-5,2026-12-25,2c6bfdd,fmon_slice,detailed placement (floorplan check failed),257.2,0.0,-7.1,0,not routed,3368.0,no west and east margin; the rails became supply pins on M1 and M2
 slice-trial-6,2026-12-25,2c6bfdd,fmon_slice,detailed placement,254.5,0.0,-7.0,0,not routed,3367.0,core 151.956 x 76.140 um in a die of 154.116 x 80.460 um; one TIEHI drove all 512 write-mask pins and 8 buffers were left driving nothing
 slice-trial-7,2026-12-25,2c6bfdd,fmon_slice,detailed placement,257.5,0.0,-6.5,0,not routed,3389.0,a tie for every load and no idle cell; placed utilization 48.7%; flow and floorplan checks pass
+top-trial-1,2026-12-25,2c6bfdd,fmon_top,detailed placement,-1642.8,-654753.1,-128.4,,not routed,,views of a globally placed slice; links not held to their channels; scan enable through about 60 buffers in series
+top-trial-2,2026-12-25,2c6bfdd,fmon_top,global placement (detailed placement failed),-1477.5,,,,not routed,,DPL-0036 on 1486 repair buffers that joined no group
+top-trial-3,2026-12-25,1f1af2c,fmon_top,detailed placement,-372.5,-3773.8,-90.7,,not routed,,u_slice0 scan inputs on an unbuffered 700 um wire; scan enable timed in func mode
+top-trial-4,2026-12-25,7c4c45a,fmon_top,detailed placement,15.3,0.0,-54.7,,not routed,4251.8,views of slice-trial-7; hclk 756.8 ps; hold misses all at slice pins of the untreed views; north region 46.9%
