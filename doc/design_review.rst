@@ -7,11 +7,13 @@ requirements and the proposed design. Each looked for one kind of failure (ordin
 errors and mode changes, and the budgets), worked concrete cases through the design step by step, and
 reported only faults that it could show with a failing case. Eleven faults were shown (R1 to R11), and all
 are fixed in *Ailanthus-FMON specification*. A second review of the design found five more cases (S1 to S5),
-which the specification settles in its section "Cases from the second review".
+which the specification settles in its section "Cases from the second review". Three more faults (S6 to S8)
+came to light in the design work and the first runs, and are listed under Later findings.
 
-None of the covering tests has run yet. Each row names the bench run (slice bench ``tb/fmon_slice_tb.sv`` or
-top bench ``tb/fmon_top_tb.sv``) or the flow run that is planned for it. A flow run is recorded in runs/ when
-it has been made.
+When the two reviews were written, none of the covering tests had run. Each of their rows names the bench run
+(slice bench ``tb/fmon_slice_tb.sv`` or top bench ``tb/fmon_top_tb.sv``) or the flow run that was planned for
+it. A flow run is recorded in runs/ when it has been made. The later findings name the run that covers them,
+or say that none does.
 
 First review
 ============
@@ -32,7 +34,7 @@ First review
      - high
      - Only ``tdata`` and ``tkeep`` are gated. Valid, last and the decision bits are clocked in every cycle
        and reset, and a drop clears valid. A gated flop with a reset carries the reset in its gate enable.
-     - planned: slice ``r1`` (a two-beat packet, three idle cycles and an out-of-order segment, with exactly
+     - slice ``r1`` (a two-beat packet, three idle cycles and an out-of-order segment, with exactly
        two beats at egress)
    * - R2
      - IPv4 fragments were parsed as TCP. A first fragment advanced a tracked flow's expected number by its
@@ -41,7 +43,7 @@ First review
      - high
      - A packet with MF set or a non-zero fragment offset is not TCP. It is forwarded untracked, with
        ``tuser`` low.
-     - planned: slice ``headers`` (SYN, a fragment and the next in-order segment, which is copied, and a later
+     - slice ``headers`` (SYN, a fragment and the next in-order segment, which is copied, and a later
        fragment with SYN at the flags offset, which allocates nothing)
    * - R3
      - Reset reached the flops only. At power-up the SRAM model returns X, so the first lookup drove X onto
@@ -79,7 +81,7 @@ First review
      - medium
      - The tag is 23 bits (with an 8-bit age in the same entry), so the rate is 8 / 2^23, about 9.5e-7 per
        lookup, as the specification states.
-     - planned: slice ``alias`` with tuples built to share a set and tag with a tracked flow. The rate itself
+     - slice ``alias`` with tuples built to share a set and tag with a tracked flow. The rate itself
        is derived, because random false hits at 9.5e-7 are too rare to count in simulation
    * - R7
      - The parse at fixed offsets assumed that beats 0 to 2 arrive in consecutive cycles. A one-cycle gap
@@ -88,7 +90,7 @@ First review
      - medium
      - The ingress keeps ``tvalid`` high from the first beat to ``tlast``. A gap before beat 2 makes the
        packet not TCP, and it is counted by ``event_gap``.
-     - planned: slice ``gap`` (the packet passes without a lookup and the event is counted)
+     - slice ``gap`` (the packet passes without a lookup and the event is counted)
    * - R8
      - A counter wider than 32 bits, read in two accesses, tore on a carry between the reads
        (0x0_FFFF_FFFF read as 0x1_FFFF_FFFF).
@@ -114,15 +116,16 @@ First review
      - high
      - Stored ages are compared pairwise in serial-number arithmetic, and the sweep compares with an expire
        value formed beforehand. The loop is about 12 levels and the reserve 100 ps.
-     - planned: slice synthesis and placement at SS with the 5% and 10% derates, reporting the slack of the
-       loop
+     - slice-trial-7: slice synthesis and placement at SS with the 5% and 10% derates; the loop's slack is
+       +283.2 ps (an estimate, on the SRAM's typical view)
    * - R11
      - Utilization was to be fixed at the first synthesis. Scan flops (25% larger), repair, the clock tree and
        the SRAM hold buffers put the routed slice at 59 to 65% in a 144 x 72 um core, and the stack of
        slices outgrew the top die.
      - medium
      - The slice core is sized from the synthesized area times about 1.3 at 53% (about 156 x 78 um), and the
-       top die (about 172 x 702 um) is derived from the slice outline.
+       top die (about 172 x 702 um) is derived from the slice outline. The runs have since replaced the
+       factor and both sizes, as *Ailanthus-FMON specification* gives them under Floorplan.
      - planned: the floorplan check in CI on the placed slice, and the utilization after routing in the
        slice's sign-off run
 
@@ -179,4 +182,49 @@ Second review
      - medium
      - The discard after reset ends at the first ``tlast`` or at the first cycle with ``tvalid`` low,
        whichever comes first.
-     - planned: slice ``reset`` (a reset that ends on an idle link, after which the first packet is forwarded)
+     - slice ``reset`` (a reset that ends on an idle link, after which the first packet is forwarded)
+
+Later findings
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S6
+     - A fabric reset arrives while a counter read waits for its snapshot. The reset returns the fabric's
+       request toggle to its reset value while the core side still answers the old request, so the first
+       counter or timestamp read after the reset may wait one extra round trip of the snapshot crossing,
+       about 16 to 20 ``hclk`` cycles by estimate, beyond the stated bound of 16. Found by reasoning on the
+       top RTL.
+     - low
+     - None yet, open. By the same reasoning the read returns a correct snapshot, and only the bound is
+       exceeded.
+     - Not tested. The formal proof of the snapshot in *Ailanthus-FMON formal verification* holds
+       ``hresetn`` high, so it does not cover the case, and no bench run places a fabric reset inside a
+       snapshot read.
+   * - S7
+     - The scan enable cannot meet 30% of the period at the top plus 30% at the slice over the 700 um
+       stack. Found in run top-trial-3, where it failed by up to 273.7 ps at every slice against the slice's
+       own 378 ps setup arc.
+     - medium
+     - ``scan_enable`` is a shift-only signal, so the top's func-mode constraints hold it at 0 by case
+       analysis.
+     - The top's shift-mode timing (top-trial-4). The shift-mode constraints hold ``scan_enable`` at 1, so
+       the scan enable's own net is timed in neither mode. The scan inputs of ``u_slice0``, over the same
+       700 um, meet their 3 ns shift budget with +6,237.6 ps there.
+   * - S8
+     - Flat synthesis of the top merged the eight links' equal registers (configuration, sweep, epoch and
+       reset) into single flops that drove all eight slices, which would put 700 um wires between register
+       stages and leave the channels without their link registers. Found in the top's synthesis
+       (*Top trial through placement*, Synthesis).
+     - medium
+     - The top keeps each ``fmon_slice_link`` as a module of its own (``SYNTH_KEEP_MODULES``), so each link
+       has its own 42 flops.
+     - The link placement check of top-trial-4 (every link within its channel, link 0 from y = 82.08 to
+       85.05 um)

@@ -526,33 +526,41 @@ An ERROR response takes two cycles, the first with ``hreadyout`` low and ``hresp
 both high. A write that ends in ERROR has no effect. ``hsize`` is checked first, so a wrong size gets
 ERROR at every address.
 
+The data phase of an access lasts from the cycle after its address phase to the cycle with ``hreadyout``
+high, both included, so an access without wait states has a data phase of one cycle.
+
 .. list-table:: Responses
    :header-rows: 1
    :widths: 56 22 22
 
    * - access
-     - wait states
+     - data-phase cycles
      - response
    * - register read or write, unmapped address, ``COUNTER_HI`` or ``TIMESTAMP_HI`` served from a record
-     - 0
+     - 1
      - OKAY
    * - read that takes a snapshot (counter or timestamp)
-     - about 8 (planning estimate, measured by the ``ahb`` run)
+     - 5 to 7 in the ``ahb`` run, at most 9 by analysis
      - OKAY
    * - ``hsize`` other than 2
-     - 1
+     - 2
      - ERROR
-   * - counter or timestamp read while the fabric sees the core domain in reset, or whose snapshot is
-       abandoned by a core reset
-     - 1 or more
+   * - counter or timestamp read while STATUS[0] is 1
+     - 2
+     - ERROR
+   * - counter or timestamp read whose snapshot is abandoned because the core reset starts during the wait
+     - at most 10
      - ERROR
    * - access captured while the fabric reset still holds the slave
-     - as above, after the reset ends
+     - up to 2 more than above, after the reset ends
      - as above
 
-Every access completes within 16 ``hclk`` cycles of its address phase. This bound holds for a snapshot
-abandoned by a core reset and for an access captured just after ``hresetn`` rises, and it is checked by the
-``ahb``, ``core_reset`` and ``fabric_reset`` runs.
+Every access completes within 16 ``hclk`` cycles of its address phase, with one open exception. The bound
+holds for a snapshot abandoned by a core reset and for an access captured just after ``hresetn`` rises, and
+it is checked by the ``ahb``, ``core_reset`` and ``fabric_reset`` runs. After a fabric reset in the
+middle of a snapshot read, the first counter or timestamp read may wait one more round trip of the snapshot
+crossing and take about 16 to 20 cycles by estimate (S6 in *Ailanthus-FMON design review*). No run covers
+this case.
 
 Register map
 ============

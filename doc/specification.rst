@@ -596,8 +596,10 @@ Port budgets
 
 Port budgets count from the mean clock arrival at the port registers (``at_mean_arrival``). The slice's
 budgets are the top's, plus the top's own port buffer and wire to the slice pin, about 20 ps, because each
-top port sits on the track of its slice pin 8 um away. The north-side ports of the slice meet the link
-registers in the channel above it and get 40% of the period each way.
+top port sits on the track of its slice pin 8 um away. The 20 ps is still a planning figure, because
+top-trial-4 reports slack at the slice pins but not this delay. The north-side ports of the slice meet the
+link registers in the channel above it and get 40% of the period each way. The slice column below is what
+the slice's func-mode constraints set.
 
 .. list-table:: Port budgets (func mode)
    :header-rows: 1
@@ -625,11 +627,11 @@ registers in the channel above it and get 40% of the period each way.
      - 555 + 20
    * - ``cfg_*``, ``sweep_*``, ``timestamp_epoch``, ``rst_n``, input
      - none (internal)
-     - 444 ps
+     - 444.4 ps
      - 40% of 1,111 ps
    * - ``event_*``, output
      - none (internal)
-     - 444 ps
+     - 444.4 ps
      - 40% of 1,111 ps
    * - AHB-Lite, both ways
      - 1,000 ps against ``hclk``
@@ -638,10 +640,13 @@ registers in the channel above it and get 40% of the period each way.
    * - scan ports, every mode
      - 30%
      - 30%
-     - of the period (333 ps in func, 3 ns in shift)
+     - of the period (333.3 ps in func, 3 ns in shift)
 
-In ``shift`` mode every port has 30% of the 10 ns period. Inside the slice the ingress register has
-1,111 - 33 - 520 = 558 ps from the pin, the egress registers 613 ps to the pin, and the client registers
+The top's func-mode constraints hold ``scan_enable`` at 0 by case analysis, because it is a shift-only
+signal and cannot meet 30% at the top and 30% at the slice over the 700 um stack. The shift-mode constraints
+hold it at 1, so the top times the scan enable's own net in neither mode (S7 in *Ailanthus-FMON design
+review*). In ``shift`` mode every port has 30% of the 10 ns period. Inside the slice the ingress register
+has 1,111 - 33 - 520 = 558 ps from the pin, the egress registers 613 ps to the pin, and the client registers
 503 ps.
 
 Cycle-6 loop
@@ -652,38 +657,56 @@ through the bypass, the compares and the victim choice, and ends at the result a
 must close in one cycle. Because the late change routes the per-way sign into the
 decision, the base revision must close it with at least 100 ps of slack at SS.
 
-.. list-table:: Cycle-6 budget
+.. list-table:: Cycle-6 budget (ps)
    :header-rows: 1
-   :widths: 76 24
+   :widths: 56 22 22
 
    * - item
-     - ps
+     - plan
+     - slice-trial-7, estimate
    * - period
+     - 1,111
      - 1,111
    * - setup uncertainty
      - -33
+     - -33
    * - SRAM clock to output, 218 typical with the 10% derate
      - -240
-   * - capture setup and the derate on the clock paths (planning estimate)
+     - -239.8
+   * - capture setup and the derate on the clock paths
      - -72
+     - -27.7, ideal clocks
    * - logic and wire available
      - 766
+     - 810.5
    * - reserve for the late change
+     - -100
      - -100
    * - limit for the base revision
      - 666
-   * - planned logic, about 12 levels at 45 ps (LVT at SS)
+     - 710.5
+   * - logic, 12 levels at 45 ps (LVT at SS) in the plan, 14 levels as placed
      - 540
-   * - planned wire across the SRAM block
+     - 527.3, wire included
+   * - wire across the SRAM block
      - 75
-   * - planned slack above the reserve
+     -
+   * - slack above the reserve
      - 51
+     - 183.2
 
-The 12 levels are the bypass select, the widest of the parallel compares (the sign of the 32-bit difference
-of sequence numbers, next to the 23-bit tag compare, the equality compare and the pairwise age signs), the
-hit and victim priority, and the write-enable select. Choosing the oldest way by subtracting each age
-from the epoch would take 18 levels, 810 ps of logic and 885 ps in all, about 120 ps short of the
-766 ps before any reserve.
+In slice-trial-7 (placement parasitics, ideal clocks, the SRAM's typical view derated by 10%) the worst path
+of the loop runs from ``rdata_out[35]`` of way 1 to ``u_flow_table.write_enable_q[7]`` and arrives at
+767.1 ps, with a slack of +283.2 ps, which is 183.2 ps above the reserve. Its one slow stage is an XOR behind
+a buffer with a fanout of 10 (105.6 ps). The figures rest on the SRAM's typical view and are estimates. The
+ideal clocks also leave out the derate on the clock paths, which the clock tree will add. The worst slack of
+the placed slice is +257.5 ps, from ``ingress_tvalid`` (520 ps budget) to ``u_ingress.in_packet_q``.
+
+The 12 planned levels are the bypass select, the widest of the parallel compares (the sign of the 32-bit
+difference of sequence numbers, next to the 23-bit tag compare, the equality compare and the pairwise age
+signs), the hit and victim priority, and the write-enable select. Choosing the oldest way by subtracting each
+age from the epoch would take 18 levels, 810 ps of logic and 885 ps in all, about 120 ps short of the 766 ps
+before any reserve.
 
 Floorplan
 =========
@@ -691,38 +714,61 @@ Floorplan
 Slice
 -----
 
-The slice core is sized from the synthesized standard-cell area. Scan flops are 25% larger than plain ones
-(1.35 um against 1.08 um wide in the kit) and repair, the clock tree and the SRAM hold buffers add 8 to 24%,
-so the routed standard-cell area is taken as 1.3 times the synthesized area. The SRAMs do not grow and are
-added as they are. The core is sized for 53% utilization after routing, in a 2:1 rectangle.
+The slice core is sized from the synthesized standard-cell area, which the floorplan script reads from the
+netlist. The cells grow by a fixed factor to their routed area, the SRAMs are added as they are, and the core
+is sized for 53% utilization after routing, in a 2:1 rectangle on the site and row grid.
 
-.. list-table:: Slice core (planning estimate, replaced after the first synthesis)
+The plan took a growth of 1.3, because scan flops are 25% larger than plain ones (1.35 um against 1.08 um wide
+in the kit) and repair, the clock tree and the SRAM hold buffers add 8 to 24%. In slice-trial-2 the placed
+slice stood at 50.7%, above the placement bound of 49% (53% less about 420 um2 of clock tree, SRAM hold buffers
+and scan-chain hold buffers still to come). By placement the cells had grown 1.19 times, through the scan
+flops, 931 port buffers, the scan enable tree and repair, and 1.19 + 420 / 2,766.7 = 1.34. The floorplan
+therefore takes 1.4, and slice-trial-3 placed at 48.5%.
+
+.. list-table:: Slice core (first synthesis, slice-trial-7)
    :header-rows: 1
    :widths: 60 40
 
    * - quantity
      - value
-   * - synthesized standard-cell area (about 24,000 cells at 0.135 um2)
-     - 3,230 um2
-   * - routed standard-cell area, x 1.3
-     - 4,200 um2
+   * - synthesized standard-cell area (18,490 cells)
+     - 2,766.7 um2
+   * - grown standard-cell area, x 1.4
+     - 3,873.4 um2
    * - SRAMs, 8 x 8.36 x 33.6 um
-     - 2,247 um2
-   * - core area, (4,200 + 2,247) / 0.53
-     - 12,160 um2
-   * - core at 2:1, height sqrt(12,160 / 2)
-     - 156 x 78 um
+     - 2,247.2 um2
+   * - core area, (3,873.4 + 2,247.2) / 0.53
+     - 11,548 um2
+   * - core width, sqrt(2 x 11,548) = 151.98, rounded to the 0.054 um site
+     - 151.956 um
+   * - core height, half the width, rounded to a pair of rows (0.540 um)
+     - 76.140 um
+   * - die, the core with 1.08 um west and east and 2.16 um south and north
+     - 154.116 x 80.460 um
 
-The synthesized figure is a planning estimate. Once the first slice synthesis is recorded in runs/, its
-area replaces the 3,230 um2 above, and the core follows from the same rule. Two stacked SRAMs are 67.2 um
-tall, which a 2:1 core at 53% reaches at a routed standard-cell area of about 2,600 um2. Below that, the SRAMs
-move to one row of four facing pairs along the south edge.
+The synthesized area and cell count are from the first slice synthesis (*First synthesis and the choice of
+WAYS*), and slice-trial-7 holds the same netlist. The plan's core of 156 x 78 um assumed 24,000 cells and
+3,230 um2. The smaller netlist outweighs the larger growth factor, so the core came out 151.956 x 76.140 um.
 
-The eight SRAMs stand in four columns of two in the middle of the core, flush with the south edge:
+The die is larger than the core by a margin on every side, so that the M1 and M2 rails end inside it. With a
+die equal to the core the south and north rails lay half outside the die and were left unconnected
+(slice-trial-4, PSM-0038). With margins south and north only, the rails reached the west and east edges and
+became supply pins on M1 and M2, which the floorplan check refuses (slice-trial-5). The west and east margins
+are 1.08 um (20 sites). The south and north margins are 2.16 um, the least margin on both the row grid
+(0.270 um) and the M4 track grid (0.048 um), so the SRAM pins, flush with the core's south edge, land on
+tracks.
+
+Two stacked SRAMs are 67.2 um tall, which a 2:1 core at 53% reaches at a routed standard-cell area of about
+2,600 um2. Below that, the SRAMs move to one row of four facing pairs along the south edge. The floorplan
+script stops with an error when the core is less than 4 um taller than two SRAMs.
+
+The eight SRAMs stand in four columns of two in the middle of the core, flush with its south edge:
 A (MY), a 14 um channel, B (R0), C (MY), a 14 um channel, D (R0). The kit places every SRAM pin on the left
 edge in M4, so each pair faces its channel and B and C stand back to back. The block is
-4 x 8.36 + 2 x 14 = 61.44 um wide and 67.2 um tall, and it is centred, (156 - 61.44) / 2 = 47.28 um from
-either side. The flow-state unit sits in and just north of the two channels. The parser, checksum, hash and
+4 x 8.36 + 2 x 14 = 61.44 um wide and 67.2 um tall, and it is centred in the core, at
+1.08 + (151.956 - 61.44) / 2 = 46.338 um from the west edge of the die. The floorplan script moves columns
+A, B and D up to the next site (0.054 um), so A starts at 46.386 um and the channels are 14.050 and 14.006 um
+wide. The flow-state unit sits in and just north of the two channels. The parser, checksum, hash and
 delay stages 1 to 4 lie west of the block, and stages 5 to 10, the decision gating and the egress and client
 registers east of it. The beat crosses from stage 4 to stage 5 over the SRAMs on M6 in one stage, about
 65 um. Over its 67.2 um height M6 offers 1,050 tracks at a pitch of 0.064 um for the 290 bits.
@@ -735,7 +781,7 @@ mask tied in place and the clocks from the tree), 576 nets in all. M3 at 0.036 u
 cells and the hold buffers. Each SRAM has 80 inputs with a hold time of 50 ps, 55 ps with the derate, which
 takes two or three hold buffers each at FF, about 50 um2 in a channel of 940 um2.
 
-.. list-table:: Slice floorplan (um, origin at the south-west corner of the slice)
+.. list-table:: Slice floorplan (um, origin at the south-west corner of the die, as placed in slice-trial-7)
    :header-rows: 1
    :widths: 46 10 10 10 10 14
 
@@ -745,93 +791,101 @@ takes two or three hold buffers each at FF, about 50 um2 in a channel of 940 um2
      - x1
      - y1
      - orientation
-   * - slice outline and core
+   * - slice outline (die)
      - 0
      - 0
-     - 156.00
-     - 78.00
+     - 154.116
+     - 80.460
+     -
+   * - core
+     - 1.080
+     - 2.160
+     - 153.036
+     - 78.300
      -
    * - west region: parser, checksum, hash, stages 1 to 4
-     - 0
-     - 0
-     - 47.28
-     - 78.00
+     - 1.080
+     - 2.160
+     - 46.386
+     - 78.300
      -
    * - way 0 (column A, south)
-     - 47.28
-     - 0
-     - 55.64
-     - 33.60
+     - 46.386
+     - 2.160
+     - 54.746
+     - 35.760
      - MY
    * - way 1 (column A, north)
-     - 47.28
-     - 33.60
-     - 55.64
-     - 67.20
+     - 46.386
+     - 35.760
+     - 54.746
+     - 69.360
      - MY
    * - channel 1: flow-state unit, ways 0 to 3
-     - 55.64
-     - 0
-     - 69.64
-     - 67.20
+     - 54.746
+     - 2.160
+     - 68.796
+     - 69.360
      -
    * - way 2 (column B, south)
-     - 69.64
-     - 0
-     - 78.00
-     - 33.60
+     - 68.796
+     - 2.160
+     - 77.156
+     - 35.760
      - R0
    * - way 3 (column B, north)
-     - 69.64
-     - 33.60
-     - 78.00
-     - 67.20
+     - 68.796
+     - 35.760
+     - 77.156
+     - 69.360
      - R0
    * - way 4 (column C, south)
-     - 78.00
-     - 0
-     - 86.36
-     - 33.60
+     - 77.156
+     - 2.160
+     - 85.516
+     - 35.760
      - MY
    * - way 5 (column C, north)
-     - 78.00
-     - 33.60
-     - 86.36
-     - 67.20
+     - 77.156
+     - 35.760
+     - 85.516
+     - 69.360
      - MY
    * - channel 2: flow-state unit, ways 4 to 7
-     - 86.36
-     - 0
-     - 100.36
-     - 67.20
+     - 85.516
+     - 2.160
+     - 99.522
+     - 69.360
      -
    * - way 6 (column D, south)
-     - 100.36
-     - 0
-     - 108.72
-     - 33.60
+     - 99.522
+     - 2.160
+     - 107.882
+     - 35.760
      - R0
    * - way 7 (column D, north)
-     - 100.36
-     - 33.60
-     - 108.72
-     - 67.20
+     - 99.522
+     - 35.760
+     - 107.882
+     - 69.360
      - R0
    * - north strip: flow-state unit, north port registers
-     - 47.28
-     - 67.20
-     - 108.72
-     - 78.00
+     - 46.386
+     - 69.360
+     - 107.882
+     - 78.300
      -
    * - east region: stages 5 to 10, decision, egress and client registers
-     - 108.72
-     - 0
-     - 156.00
-     - 78.00
+     - 107.882
+     - 2.160
+     - 153.036
+     - 78.300
      -
 
-The floorplan script snaps these coordinates to the placement grid (rows of 0.270 um, sites of 0.054 um),
-which moves an edge by less than one row. A keep-out of 1.0 um surrounds the SRAM block on its west, east
+The SRAM positions are those that the floorplan script sets and prints. The logic regions are not fenced,
+and the placer puts the logic there by its connections to the pins and SRAMs. Each channel carries a
+placement blockage that caps its density at 60%, so that the hold buffers of the SRAM inputs still fit after
+the clock tree. A keep-out of 1.0 um surrounds the SRAM block on its west, east
 and north sides and lines both sides of each channel. There is none between the stacked SRAMs of a column,
 between B and C, or along the south edge.
 
@@ -839,42 +893,53 @@ The ingress pins (290) are on the west edge and the egress and client pins with 
 the east edge, all in M4 and spread evenly along the edge. On the east edge ``egress_tdata[i]`` and
 ``client_tdata[i]`` stand side by side, and so do the other pairs, because both registers load from the same
 stage 9 bit. The other 60 pins (clock, reset, configuration, sweep, epoch, events and scan) are on the north
-edge in M5, between x = 50 and x = 106 um, with ``clk`` in the middle.
+edge in M5, over the SRAM block between x = 46.386 and 107.882 um, with ``clk`` in the middle.
 
 Top
 ---
 
-The slices are stacked in R0 with ``u_slice0`` at the south. A plain channel of 6 um lies north of each
+The slices are stacked in R0 with ``u_slice0`` at the south. A plain channel of 6.036 um lies north of each
 slice and holds that slice's ``fmon_slice_link``, the repeaters of the north-south nets and the clock buffers.
 The eighth channel lies between ``u_slice7`` and the north region. The top's own logic is in a north region of
-30 um. The die is derived from the slice outline.
+43.242 um. The floorplan script derives the die from the slice outline and the top's synthesized area, and
+places every slice on the sites and on the M4 and M5 tracks (a grid of 0.432 um across and 0.048 um up), so
+that each top port lands on the track of its slice pin.
 
-.. list-table:: Top stack and die (the slice outline from the slice table above)
+.. list-table:: Top stack and die (top-trial-4)
    :header-rows: 1
    :widths: 60 40
 
    * - quantity
      - value
-   * - top's own synthesized area, about 12,000 cells with 4,160 counter flops (planning estimate)
-     - 2,000 um2
-   * - routed at x 1.3 and 53%, 2,000 x 1.3 / 0.53
-     - 4,900 um2
-   * - north region, 4,900 / 172 rounded up
-     - 30 um
-   * - stack height, 8 x (78 + 6) + 30
-     - 702 um
-   * - die width, 156 + 2 x 8
-     - 172 um
+   * - slice outline, from its abstract
+     - 154.116 x 80.460 um
+   * - top's own synthesized area, 21,406 cells with 6,035 flops
+     - 2,989.3 um2 in the north region, 123.1 um2 in the links
+   * - strips, 8 um on the 0.432 um grid, 0.432 x round(8 / 0.432)
+     - 8.208 um
+   * - slice pitch, 80.460 + 6 rounded up to the 0.048 um grid
+     - 86.496 um, channel 6.036 um
+   * - die width, 154.116 + 2 x 8.208
+     - 170.532 um
+   * - north region, 1.3 x 2,989.3 / 0.53 / 170.532 = 43.0 um, die height rounded up to the row
+     - 43.242 um
+   * - stack height, 8 x 86.496 + 43.242
+     - 735.210 um
    * - die
-     - 172 x 702 um
+     - 170.532 x 735.210 um
 
-A channel carries one link (42 flops), repeaters for up to 8 x 42 = 336 nets and a few clock buffers, about
-50 um2 against the 690 um2 of rows between its 1.0 um keep-outs. Its width is set by the keep-outs and the
-rows, not by its cells, and stays at half the 12 um limit. The 8 um strips west and east of the slices hold the
-port buffers (290 a slice on the west side, 583 on the east side, about 43 um2 in the east strip of one
-slice), so the nets to the slice pins are a few micrometres long. North-south nets between the north region
-and the links run on M7 over the slices. Each slice has 42 of them (26 towards the slice, 16 events back), so
-at most 7 x 42 = 294 cross a slice, against 2,437 M7 tracks across its width.
+The plan's die of 172 x 702 um grows to 170.532 x 735.210 um because the slice came out 1.9 um narrower and
+2.5 um taller with its edge margins, and the top's own logic came out half as large again as its estimate of
+2,000 um2, which makes the north region 13.2 um taller than the planned 30 um.
+
+A channel carries one link (42 flops), repeaters for up to 8 x 42 = 336 nets and a few clock buffers. In
+top-trial-4 a channel holds 85 to 229 cells (18.4 to 62.5 um2), 2.2 to 9.9% of its rows between the 1.0 um
+keep-outs. Its width is set by the keep-outs and the rows, not by its cells, and stays at half the 12 um
+limit. The 8.208 um strips west and east of the slices hold the port buffers (290 a slice on the west side,
+583 on the east side), so the nets to the slice pins are a few micrometres long. North-south nets between the
+north region and the links run on M7 over the slices. Each slice has 42 of them (26 towards the slice, 16
+events back), so at most 7 x 42 = 294 cross a slice, against 154.116 / 0.064 = 2,408 M7 tracks across its
+width.
 
 .. list-table:: Top floorplan (um, origin at the south-west corner of the die)
    :header-rows: 1
@@ -888,50 +953,52 @@ at most 7 x 42 = 294 cross a slice, against 2,437 M7 tracks across its width.
    * - die
      - 0
      - 0
-     - 172
-     - 702
+     - 170.532
+     - 735.210
    * - ``u_slice`` k (R0), k = 0 to 7
-     - 8
-     - 84 k
-     - 164
-     - 84 k + 78
+     - 8.208
+     - 86.496 k
+     - 162.324
+     - 86.496 k + 80.460
    * - channel k: ``fmon_slice_link`` k, repeaters
      - 0
-     - 84 k + 78
-     - 172
-     - 84 k + 84
+     - 86.496 k + 80.460
+     - 170.532
+     - 86.496 (k + 1)
    * - north region: AHB-Lite, registers, crossings, counters, sweep, timestamp
      - 0
-     - 672
-     - 172
-     - 702
+     - 691.968
+     - 170.532
+     - 735.210
    * - west strip: ingress port buffers
      - 0
      - 0
-     - 8
-     - 672
+     - 8.208
+     - 691.968
    * - east strip: egress and client port buffers
-     - 164
+     - 162.324
      - 0
-     - 172
-     - 672
+     - 170.532
+     - 691.968
 
-Ingress ports are on the west edge and egress, client and credit ports on the east edge, each at the height
-of its slice pin (84 k plus the pin's y in the slice) on the same M4 track. The AHB-Lite, clock, reset and
-scan ports (113) are on the north edge.
+Ingress ports are on the west edge and egress, client and credit ports on the east edge, each at the height of
+its slice pin (86.496 k plus the pin's y in the slice) on the same M4 track. The rows stop 0.54 um short of
+the south and north edges of the die, because pdngen drops the vias of a rail that lies on the die edge. The
+AHB-Lite, clock, reset and scan ports (113) are on the north edge.
 
 Clocking
 ========
 
-In the slice, ``clk`` enters at the middle of the north edge. The slice's own tree drives about 4,500 flops
-(planning estimate), the 16 SRAM clock pins and 11 clock gates. The SRAM clock pins are on the macros' pin edges at y = 31.7 and
-65.3 um, in the channels where the flow-state unit sits. The tree keeps the clock-pin slew at most 60 ps at
+In the slice, ``clk`` enters at the middle of the north edge. The slice's own tree drives 4,758 flops
+(slice-trial-7), the 16 SRAM clock pins and 11 clock gates. The SRAM clock pins are on the macros' pin edges at
+about y = 33.9 and 67.5 um (31.7 um up each macro, above the 2.16 um south margin), in the channels where the
+flow-state unit sits. The tree keeps the clock-pin slew at most 60 ps at
 the typical corner, and the port registers (ingress, egress, client, north ports) within 30 ps of their mean
 arrival. The slice's Liberty view gives the insertion delay of its tree.
 
 At the top, ``clk`` enters at the north edge. Its tree drives the north region, the link registers in each
 channel and the eight slice ``clk`` pins, and balances each slice pin early by the slice's insertion delay, so
-the link registers and the slice's port registers see the same edge. The north-side ports have 444 ps each
+the link registers and the slice's port registers see the same edge. The north-side ports have 444.4 ps each
 way, for a path of a few micrometres, so any skew left there costs slack only. ``hclk`` enters at the north
 edge and reaches only the north region. Both trees are built for the slow corner.
 
@@ -976,10 +1043,11 @@ analysis loads each slice with the power of the slice's own sign-off run, as set
 Test and clock gating
 =====================
 
-Both levels have full scan. Each slice has eight chains (about 560 flops each, planning estimate). The top
-strings chain k of every slice through ``u_slice0`` to ``u_slice7``, about 4,500 flops, and adds two chains
-on ``clk`` (about 2,400 flops each) and one on ``hclk`` (about 250). No chain mixes the two clocks and no
-chain ends on the first stage of a synchronizer. At 100 MHz the longest chain loads in 45 us. Scan ports
+Both levels have full scan. Each slice has eight chains of 594 or 595 flops (4,758 in all, slice-trial-7).
+The top strings chain k of every slice through ``u_slice0`` to ``u_slice7``, 4,752 or 4,760 flops, and adds
+two chains on ``clk`` of 2,912 flops each and one on ``hclk`` of 211 (top-trial-4). No chain mixes the two
+clocks and no chain ends on the first stage of a synchronizer. At 100 MHz the longest chain loads in
+47.6 us. Scan ports
 stand in the RTL from the start, with outputs tied low until insertion.
 
 The resets are synchronous, so a shifting flop ignores them and no reset needs a test control. Shifting can
@@ -1010,40 +1078,49 @@ At most 250 cells are added or moved, and new flops join existing clock leaves a
 Planning figures
 ================
 
-The figures below are planning estimates. Each is replaced by the named run once that run is recorded in
-runs/, and the sizes derived from it are then recomputed by the rules above.
+The sizes above were first derived from planning estimates. The table gives each estimate and, where a run
+has measured it or the flow now sets it, the section above that holds the new value and the run that gave
+it. The sizes derived from a figure were recomputed by the same rules. The other estimates stand until the
+named run replaces them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 42 22 36
+   :widths: 34 20 46
 
    * - figure
      - planning value
-     - replaced by
+     - now
    * - slice synthesized standard-cell area and cell count
      - 3,230 um2, 24,000 cells
-     - first slice synthesis
-   * - slice core
+     - measured by the first slice synthesis, under Floorplan
+   * - growth from synthesized to routed standard-cell area
+     - 1.3
+     - set by the slice floorplan after slice-trial-2 and -3, under Floorplan
+   * - slice core and die
      - 156 x 78 um
-     - the rule above, from the first synthesis
+     - set by the slice floorplan (slice-trial-7), under Floorplan
    * - top's own synthesized area and cell count
      - 2,000 um2, 12,000 cells
-     - first top synthesis
+     - measured by the top synthesis (top-trial-4), under Floorplan
+   * - top die
+     - 172 x 702 um
+     - set by the top floorplan (top-trial-4), under Floorplan
    * - cycle-6 loop, setup and clock-path allowance, levels, slack above the reserve
      - 72 ps, 12 levels, 51 ps
-     - slice synthesis and placement at SS
+     - measured at placement in slice-trial-7, an estimate on the SRAM's typical view, under Timing
+       budgets. Still to be measured with the clock tree and after routing.
    * - top port buffer and wire to the slice pin
      - 20 ps
-     - top placement run
+     - still the estimate, since top-trial-4 does not report it
    * - slice and top power
      - 30 mW and 245 mW
-     - sign-off power runs of each level
+     - still the estimate, until the sign-off power runs of each level
    * - scan chain lengths
      - 560, 4,500, 2,400, 250 flops
-     - scan insertion of each level
+     - measured at scan insertion (slice-trial-7, top-trial-4), under Test and clock gating
    * - wait states of a counter or timestamp read
      - about 8 ``hclk`` cycles
-     - the top bench's ``ahb`` run
+     - measured by the top bench's ``ahb`` run and bounded by analysis, in *Ailanthus-FMON interface*
 
 Verification
 ============
