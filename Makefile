@@ -7,9 +7,14 @@ NUM_CORES ?= 8
 export NUM_CORES
 
 help:
-	@echo "make ci        checks run on every landing (benches, mutants, flow to placement, early sign-off, floorplan check)"
-	@echo "make signoff   every level from a clean checkout to GDS, then signoff and the project's own scripts"
-	@echo "make model     Murphi models of the flow-table rules (outside CI)"
+	@echo "make ci                   landing checks: benches and mutants, slice flow to placement, early sign-off, floorplan and own checks"
+	@echo "make bench-slice          signoff's function checks of the slice (FUNCTION_CHECKS, default lock,design,bench)"
+	@echo "make bench-top            the same for the top"
+	@echo "make slice-place          the slice's flow to detailed placement (slice-synth, -floorplan, -pdn, -scan, -global-place)"
+	@echo "make top-place            the top's flow to detailed placement, with the slice's views"
+	@echo "make model                Murphi models of the flow-table rules (outside CI), model-faults, model-findings"
+	@echo "make formal               proof of the counter snapshot, formal-fault"
+	@echo "make check-fourstate      four-state reset simulation of both levels, and the other check-* targets"
 
 # benches and function checks
 FUNCTION_CHECKS ?= lock,design,bench

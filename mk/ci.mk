@@ -1,7 +1,7 @@
 # landing checks
 CI_FUNCTION := lock,design,bench,mutants
 
-.PHONY: ci ci-function-slice ci-function-top ci-flow ci-early ci-floorplan
+.PHONY: ci ci-function-slice ci-function-top ci-flow ci-early ci-floorplan ci-checks
 
 ci-function-slice:
 	signoff run signoff/fmon_slice.toml --only $(CI_FUNCTION) -j 4 --out build/signoff/ci_fmon_slice_function
@@ -23,7 +23,14 @@ ci-floorplan: ci-flow
 	$(MAKE) slice-check-floorplan-damaged
 	$(MAKE) slice-flow-check-damaged
 
+# the project's own checks that need no routed database, each with its fault run
+ci-checks: ci-flow
+	$(MAKE) check-fourstate check-fourstate-fault
+	$(MAKE) check-scan-slice check-scan-fault
+	$(MAKE) check-cellmix-slice check-cellmix-fault
+
 ci:
 	$(MAKE) -j 2 --output-sync=target ci-function-slice ci-function-top
 	$(MAKE) ci-early
 	$(MAKE) ci-floorplan
+	$(MAKE) ci-checks
