@@ -13,9 +13,10 @@ ci-function-top:
 ci-flow:
 	$(MAKE) slice-place
 
+# the top's synthesis needs only the slice's abstract and arcs, so CI writes them from the placed slice
 ci-early: ci-flow
 	signoff run signoff/fmon_slice.toml --early build/flow/fmon_slice/3_2_detail_place.odb --out build/signoff/ci_fmon_slice_early
-	$(MAKE) top-synth
+	$(MAKE) top-synth SLICE_VIEW_DB=build/flow/fmon_slice/3_2_detail_place.odb
 	signoff run signoff/fmon_top.toml --early build/flow/fmon_top/1_synth.v --out build/signoff/ci_fmon_top_early
 
 ci-floorplan: ci-flow
