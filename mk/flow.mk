@@ -145,3 +145,62 @@ slice-flow-check-damaged: $(SLICE_FLOW)/3_1_global_place.odb
 	$(call expect_check_failure,CHECK_DB=$(CURDIR)/$(SLICE_BAD)/overlap.odb,overlap,stands on row)
 	env DAMAGE_IN=$< DAMAGE_OUT=$(SLICE_BAD)/supply.odb DAMAGE_KIND=supply $(OPENROAD) -no_init -no_splash -exit flow/fmon_slice/damage.tcl > $(SLICE_BAD)/supply_damage.log 2>&1
 	$(call expect_check_failure,CHECK_DB=$(CURDIR)/$(SLICE_BAD)/supply.odb,supply,is not on a POWER net)
+
+# clock tree, with setup and hold repair at both corners
+.PHONY: slice-cts slice-global-route slice-route slice-final
+$(SLICE_FLOW)/4_cts.inputs: $(SLICE_FLOW)/3_2_detail_place.odb flow/fmon_slice/cts.tcl $(SLICE_COMMON) FORCE
+	$(inputs_hash)
+
+$(SLICE_FLOW)/4_cts.odb: $(SLICE_FLOW)/4_cts.inputs
+	$(call slice_stage,flow/fmon_slice/cts.tcl,4_cts)
+
+slice-cts: $(SLICE_FLOW)/4_cts.odb
+
+# routing; global routing stops on overflow and detailed routing on any violation
+$(SLICE_FLOW)/5_1_global_route.inputs: $(SLICE_FLOW)/4_cts.odb flow/fmon_slice/global_route.tcl flow/fmon_slice/global_repair.tcl \
+    flow/fmon_slice/clocked.tcl $(SLICE_COMMON) FORCE
+	$(inputs_hash)
+
+# the repair reads the balanced tree in a session of its own, so that the port budgets follow it
+$(SLICE_FLOW)/5_1_global_route.odb: $(SLICE_FLOW)/5_1_global_route.inputs
+	$(call slice_stage,flow/fmon_slice/global_route.tcl,5_1_global_route)
+	$(call slice_stage,flow/fmon_slice/global_repair.tcl,5_1_global_repair)
+
+$(SLICE_FLOW)/5_2_detail_route.inputs: $(SLICE_FLOW)/5_1_global_route.odb flow/fmon_slice/detail_route.tcl $(SLICE_COMMON) FORCE
+	$(inputs_hash)
+
+$(SLICE_FLOW)/5_2_detail_route.odb: $(SLICE_FLOW)/5_2_detail_route.inputs
+	$(call slice_stage,flow/fmon_slice/detail_route.tcl,5_2_detail_route)
+
+slice-global-route: $(SLICE_FLOW)/5_1_global_route.odb
+slice-route: $(SLICE_FLOW)/5_2_detail_route.odb
+
+# final database, DEF, netlist and parasitics, then the report with extracted parasitics at both corners
+$(SLICE_FLOW)/6_final.inputs: $(SLICE_FLOW)/5_2_detail_route.odb flow/fmon_slice/finish.tcl flow/fmon_slice/final_report.tcl \
+    flow/fmon_slice/clocked.tcl flow/fmon_slice/image.py $(SLICE_COMMON) FORCE
+	$(inputs_hash)
+
+$(SLICE_FLOW)/6_final.odb: $(SLICE_FLOW)/6_final.inputs
+	$(call slice_stage,flow/fmon_slice/finish.tcl,6_finish)
+	$(call slice_stage,flow/fmon_slice/final_report.tcl,6_report)
+
+# GDS from the DEF by KLayout, with the kit's cell layouts; the way memories have none. The
+# technology file's LEF paths count from the DEF's folder.
+SLICE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS := $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(SLICE_PLATFORM)/lef/fakeregfile_128x64.lef
+SLICE_GDS_CELLS := $(foreach vt,L R SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
+
+$(SLICE_FLOW)/6_final.gds: $(SLICE_FLOW)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(SLICE_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(SLICE_FLOW)/klayout.lyt --lef-files $(SLICE_LEFS) --reference-dir $(SLICE_FLOW)
+	env GDS_ALLOW_EMPTY=fakeregfile_128x64 $(KLAYOUT) -zz -rd design_name=fmon_slice -rd in_def=$(SLICE_FLOW)/6_final.def \
+	  -rd in_files="$(SLICE_GDS_CELLS)" -rd seal_file= -rd out_file=$(SLICE_FLOW)/6_final.new.gds -rd tech_file=$(SLICE_FLOW)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_FLOW)/logs/6_gds.log 2>&1 \
+	  || { tail -30 $(SLICE_FLOW)/logs/6_gds.log; exit 1; }
+	mv $(SLICE_FLOW)/6_final.new.gds $@
+
+slice-final: $(SLICE_FLOW)/6_final.gds
+	cat $(SLICE_FLOW)/reports/6_final/summary.txt

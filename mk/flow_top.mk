@@ -12,11 +12,15 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 include flow/fmon_top/sources.mk
 TOP_SDC := constraints/fmon_top.func.sdc constraints/fmon_top.shift.sdc
-TOP_COMMON := flow/fmon_top/setup.tcl $(TOP_SDC) mk/flow_top.mk
+TOP_SETTINGS := $(TOP_FLOW)/settings.txt
+TOP_COMMON := flow/fmon_top/setup.tcl $(TOP_SDC) $(TOP_SETTINGS)
 
-# slice views, written from the slice's placed database
+# slice views, written from the slice's final database and its extracted parasitics (a treed
+# database such as 4_cts.odb serves while there is none). The slice's files are hashed by name and
+# are never prerequisites, so that this flow can't start a slice stage.
 SLICE_VIEWS := build/flow/fmon_slice/views
-SLICE_VIEW_DB ?= build/flow/fmon_slice/3_2_detail_place.odb
+SLICE_VIEW_DB ?= build/flow/fmon_slice/6_final.odb
+SLICE_VIEW_SOURCES := $(SLICE_VIEW_DB) $(if $(filter 6_%,$(notdir $(SLICE_VIEW_DB))),$(basename $(SLICE_VIEW_DB)).spef)
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/fmon_slice.lef $(addprefix $(SLICE_VIEWS)/fmon_slice_,slow.lib typical.lib fast.lib)
 
 # a stage reruns when the content of its inputs changes, and only then is its .inputs file rewritten
@@ -37,10 +41,21 @@ endef
 .PHONY: top-views top-synth top-floorplan top-pdn top-scan top-global-place top-place FORCE
 FORCE:
 
+# The settings that this file passes to the stages, so that a change in them reruns the flow. The
+# thread count is among them, because placement and routing results depend on it.
+$(TOP_SETTINGS): FORCE
+	@mkdir -p $(@D)
+	@echo "threads: $(NUM_CORES)" > $@.new
+	@echo "vt: $(TOP_VT)" >> $@.new
+	@echo "dont use: $(TOP_DONT_USE)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # slice views, one session a corner
-$(SLICE_VIEWS)/views.inputs: $(SLICE_VIEW_DB) flow/fmon_top/slice_views.tcl flow/fmon_top/setup.tcl \
-    constraints/fmon_slice.func.sdc mk/flow_top.mk FORCE
-	$(top_inputs_hash)
+$(SLICE_VIEWS)/views.inputs: flow/fmon_top/slice_views.tcl flow/fmon_top/setup.tcl constraints/fmon_slice.func.sdc \
+    $(TOP_SETTINGS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SLICE_VIEW_SOURCES) $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SLICE_VIEW_FILES) &: $(SLICE_VIEWS)/views.inputs
 	$(call top_session,flow/fmon_top/slice_views.tcl,0_slice_view_slow,VIEW_CORNER=slow SLICE_DB=$(CURDIR)/$(SLICE_VIEW_DB))
@@ -50,7 +65,7 @@ $(SLICE_VIEW_FILES) &: $(SLICE_VIEWS)/views.inputs
 top-views: $(SLICE_VIEW_FILES)
 
 # synthesis by ORFS, with the slice as a black box
-$(TOP_FLOW)/1_synth.inputs: $(TOP_RTL) $(TOP_CONFIG) flow/fmon_top/sources.mk $(TOP_SDC) $(SLICE_VIEW_FILES) mk/flow_top.mk FORCE
+$(TOP_FLOW)/1_synth.inputs: $(TOP_RTL) $(TOP_CONFIG) flow/fmon_top/sources.mk $(TOP_SDC) $(SLICE_VIEW_FILES) $(TOP_SETTINGS) FORCE
 	$(top_inputs_hash)
 
 $(TOP_FLOW)/1_synth.odb: $(TOP_FLOW)/1_synth.inputs
@@ -98,7 +113,7 @@ $(TOP_FLOW)/3_1_global_place.odb: $(TOP_FLOW)/3_1_global_place.inputs
 	$(call top_session,flow/fmon_top/global_place.tcl,3_1_global_place)
 
 $(TOP_FLOW)/3_2_detail_place.inputs: $(TOP_FLOW)/3_1_global_place.odb flow/fmon_top/detail_place.tcl \
-    flow/fmon_top/report.tcl flow/fmon_top/tracks.tcl flow/fmon_top/image.py $(TOP_COMMON) FORCE
+    flow/fmon_top/report.tcl flow/fmon_top/figures.tcl flow/fmon_top/tracks.tcl flow/fmon_top/image.py $(TOP_COMMON) FORCE
 	$(top_inputs_hash)
 
 $(TOP_FLOW)/3_2_detail_place.odb: $(TOP_FLOW)/3_2_detail_place.inputs
@@ -108,3 +123,71 @@ $(TOP_FLOW)/3_2_detail_place.odb: $(TOP_FLOW)/3_2_detail_place.inputs
 
 top-global-place: $(TOP_FLOW)/3_1_global_place.odb
 top-place: $(TOP_FLOW)/3_2_detail_place.odb
+
+# clock trees of both clocks, with setup and hold repair in func mode and hold repair in shift mode
+.PHONY: top-cts top-global-route top-route top-final
+$(TOP_FLOW)/4_cts.inputs: $(TOP_FLOW)/3_2_detail_place.odb flow/fmon_top/cts.tcl flow/fmon_top/clock_report.tcl \
+    flow/fmon_top/clock_balance.tcl flow/fmon_top/shift_hold.tcl $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
+	$(top_inputs_hash)
+
+$(TOP_FLOW)/4_cts.odb: $(TOP_FLOW)/4_cts.inputs
+	$(call top_session,flow/fmon_top/cts.tcl,4_1_cts)
+	$(call top_session,flow/fmon_top/shift_hold.tcl,4_2_shift_hold,HOLD_IN=4_1_cts HOLD_OUT=4_cts)
+
+top-cts: $(TOP_FLOW)/4_cts.odb
+
+# routing; global routing stops on overflow and detailed routing on any violation
+$(TOP_FLOW)/5_1_global_route.inputs: $(TOP_FLOW)/4_cts.odb flow/fmon_top/global_route.tcl flow/fmon_top/clock_report.tcl \
+    flow/fmon_top/clock_balance.tcl $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
+	$(top_inputs_hash)
+
+$(TOP_FLOW)/5_1_global_route.odb: $(TOP_FLOW)/5_1_global_route.inputs
+	$(call top_session,flow/fmon_top/global_route.tcl,5_1_global_route)
+
+$(TOP_FLOW)/5_2_detail_route.inputs: $(TOP_FLOW)/5_1_global_route.odb flow/fmon_top/detail_route.tcl $(TOP_COMMON) FORCE
+	$(top_inputs_hash)
+
+$(TOP_FLOW)/5_2_detail_route.odb: $(TOP_FLOW)/5_2_detail_route.inputs
+	$(call top_session,flow/fmon_top/detail_route.tcl,5_2_detail_route)
+
+top-global-route: $(TOP_FLOW)/5_1_global_route.odb
+top-route: $(TOP_FLOW)/5_2_detail_route.odb
+
+# final database, DEF, netlist and parasitics, then the reports of both modes with extracted parasitics
+$(TOP_FLOW)/6_final.inputs: $(TOP_FLOW)/5_2_detail_route.odb flow/fmon_top/finish.tcl flow/fmon_top/final_report.tcl \
+    flow/fmon_top/figures.tcl flow/fmon_top/clock_report.tcl flow/fmon_top/tracks.tcl flow/fmon_top/image.py \
+    $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
+	$(top_inputs_hash)
+
+$(TOP_FLOW)/6_final.odb: $(TOP_FLOW)/6_final.inputs
+	$(call top_session,flow/fmon_top/finish.tcl,6_1_finish)
+	$(call top_session,flow/fmon_top/final_report.tcl,6_2_report_func,REPORT_MODE=func)
+	$(call top_session,flow/fmon_top/final_report.tcl,6_2_report_shift,REPORT_MODE=shift)
+
+# GDS from the DEF by KLayout, with the kit's cell layouts and the slice's own GDS, whose way memories
+# have none. The technology file's LEF paths count from the DEF's folder. The slice's GDS is hashed by
+# name, never built here.
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(CURDIR)/$(SLICE_VIEWS)/fmon_slice.lef
+SLICE_GDS ?= build/flow/fmon_slice/6_final.gds
+TOP_GDS_CELLS := $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(CURDIR)/$(SLICE_GDS)
+KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
+
+$(TOP_FLOW)/6_final_gds.inputs: $(TOP_FLOW)/6_final.odb mk/flow_top.mk FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SLICE_GDS) $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_FLOW)/6_final.gds: $(TOP_FLOW)/6_final_gds.inputs
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(TOP_FLOW)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_FLOW)
+	env GDS_ALLOW_EMPTY=fakeregfile_128x64 $(KLAYOUT) -zz -rd design_name=fmon_top -rd in_def=$(TOP_FLOW)/6_final.def \
+	  -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file= -rd out_file=$(TOP_FLOW)/6_final.new.gds -rd tech_file=$(TOP_FLOW)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP_FLOW)/logs/6_3_gds.log 2>&1 \
+	  || { tail -30 $(TOP_FLOW)/logs/6_3_gds.log; exit 1; }
+	mv $(TOP_FLOW)/6_final.new.gds $@
+
+top-final: $(TOP_FLOW)/6_final.gds
+	cat $(TOP_FLOW)/reports/6_final/summary_func.txt $(TOP_FLOW)/reports/6_final/summary_shift.txt

@@ -753,6 +753,14 @@ module fmon_top_tb;
       write_register(REG_CONTROL, 32'h1 << b);
       read_expect(REG_CONTROL, 32'h1 << b);
     end
+    // shifts above 56 and intervals below 4 read back as written
+    write_register(REG_EPOCH_SHIFT, 63);
+    read_expect(REG_EPOCH_SHIFT, 63);
+    write_register(REG_EPOCH_SHIFT, 57);
+    write_register(REG_SWEEP_INTERVAL, 3);
+    read_expect(REG_EPOCH_SHIFT, 57);
+    read_expect(REG_SWEEP_INTERVAL, 3);
+    settle();
     write_register(REG_CONTROL, 0);
     write_register(REG_AGE_TIMEOUT, 64);
     write_register(REG_SWEEP_INTERVAL, 64);
@@ -1101,8 +1109,7 @@ module fmon_top_tb;
       feed_safe = 1;
       id = u_ahb.issue(transfer(0, counter_address(4, i, 0), 0, EXPECT_ANY));
       @(posedge hclk);
-      @(posedge hclk);
-      #(0.3 + 0.8 * i);
+      #(0.2 + 0.7 * i);
       core_reset_begin();
       feed_forget();
       u_ahb.await(id, result);
@@ -1129,17 +1136,44 @@ module fmon_top_tb;
     #(40 * period_ns);
     core_reset_end();
     reset_credits(8, 1);
-    while (cycle < models[0].reset_rise + 128)
-      clocks(1);
+
+    // the resend starts only once the fabric sees the end of the reset, and reaches the slice pins four clk
+    // edges after its request at the earliest, so the last STATUS read with bit 0 set bounds the second clear
+    begin
+      result_t status;
+      int ids[$];
+      longint seen = cycle;
+      bit in_reset = 1;
+      while (in_reset) begin
+        for (int i = 0; i < 8; i++)
+          ids.push_back(u_ahb.issue(transfer(0, REG_STATUS)));
+        foreach (ids[i]) begin
+          u_ahb.await(ids[i], status);
+          if (status.rdata[0])
+            seen = status.address_clk;
+          in_reset = status.rdata[0];
+        end
+        ids.delete();
+      end
+      for (int k = 0; k < SLICES; k++)
+        if (models[k].clear_certain_until < seen + 6 + 128)
+          models[k].clear_certain_until = seen + 6 + 128;
+      note($sformatf("the fabric saw the core reset until cycle %0d, %0d after rst_n rose", seen,
+                     seen - models[0].reset_rise));
+      while (cycle < seen + 6 + 117)
+        clocks(1);
+    end
     for (int k = 0; k < SLICES; k++) begin
       segment(k, 0, SYN, 0);
       segment(k, 1, SYN, 0);
+      segment(k, 2, SYN, 0);
     end
     settle();
     wait_tracking();
     for (int k = 0; k < SLICES; k++) begin
       segment(k, 0, 0, 10);
       segment(k, 1, 0, 10);
+      segment(k, 2, 0, 10);
       models[k].idle_last = 1;
     end
     wait_quiet();
@@ -1363,7 +1397,7 @@ module fmon_top_tb;
     for (int k = 0; k < SLICES; k++) begin
       flows[k].delete();
       set = $urandom_range(127);
-      for (int i = 0; i < WAYS + 3; i++)
+      for (int i = 0; i < WAYS + 8; i++)
         void'(add_flow_in(k, set));
     end
     for (int i = 0; i < WAYS; i++) begin
@@ -1372,26 +1406,78 @@ module fmon_top_tb;
         segment(k, i, SYN, 0);
       clocks(40 + $urandom_range(60));
     end
-    for (int round = 0; round < 3; round++) begin
-      for (int i = 0; i < 4; i++) begin
+    for (int round = 0; round < 8; round++) begin
+      for (int i = 0; i < 2 + $urandom_range(4); i++) begin
         int f = $urandom_range(WAYS - 1 + round);
         wait_epoch_clear(4);
         for (int k = 0; k < SLICES; k++)
           segment(k, f, 0, 10);
-        clocks(40 + $urandom_range(60));
+        clocks(20 + $urandom_range(130));
       end
       wait_epoch_clear(4);
       for (int k = 0; k < SLICES; k++)
         segment(k, WAYS + round, SYN, 0);
       clocks(40);
       for (int i = 0; i <= WAYS + round; i++) begin
+        int f = (i + 3 * round) % (WAYS + round + 1);
         wait_epoch_clear(4);
         for (int k = 0; k < SLICES; k++)
-          segment(k, i, 0, 10);
-        clocks(3);
+          segment(k, f, 0, 10);
+        clocks(3 + $urandom_range(30));
       end
       wait_quiet();
     end
+  endtask
+
+  // oldest way of a full set, a few epochs before the others
+  // way 3 is renewed in an epoch with bit 2 clear and every other way one to four epochs later, so the ages
+  // differ only in their low bits and the SYN of a ninth flow must evict way 3.
+  task automatic victim_phase();
+    longint first;
+    longint second;
+    configure(16'h0000);
+    write_register(REG_EPOCH_SHIFT, 5);
+    write_register(REG_SWEEP_INTERVAL, 4);
+    write_register(REG_AGE_TIMEOUT, 110);
+    settle();
+    configure(16'hFFFF);
+    for (int k = 0; k < SLICES; k++) begin
+      int set = $urandom_range(127);
+      flows[k].delete();
+      for (int i = 0; i <= WAYS; i++)
+        void'(add_flow_in(k, set));
+    end
+    for (int i = 0; i < WAYS; i++)
+      for (int k = 0; k < SLICES; k++)
+        segment(k, i, SYN, 0);
+    wait_quiet();
+
+    do begin
+      clocks(1);
+      wait_epoch_clear(4);
+    end while ((rules.epoch_low(cycle + 6) & 4) != 0);
+    first = rules.epoch_low(cycle + 6);
+    for (int k = 0; k < SLICES; k++)
+      segment(k, 3, 0, 10);
+    while (rules.epoch_low(cycle + 6) == first)
+      clocks(1);
+    wait_epoch_clear(16);
+    second = rules.epoch_low(cycle + 6);
+    if (second - first > 4)
+      fail($sformatf("bench: the other ways are renewed in epoch %0d, %0d after way 3", second, second - first));
+    for (int i = 0; i < WAYS; i++)
+      for (int k = 0; k < SLICES; k++)
+        if (i != 3)
+          segment(k, i, 0, 10);
+    wait_quiet();
+
+    for (int k = 0; k < SLICES; k++)
+      segment(k, WAYS, SYN, 0);
+    wait_quiet();
+    for (int i = 0; i <= WAYS; i++)
+      for (int k = 0; k < SLICES; k++)
+        segment(k, i, 0, 10);
+    wait_quiet();
   endtask
 
   // every set is visited once per round, in order, one every SWEEP_INTERVAL cycles
@@ -1512,6 +1598,7 @@ module fmon_top_tb;
       read_counter(k, EV_UNTRACKED, value);
     end
     oldest_phase();
+    victim_phase();
     order_phase();
     for (int k = 0; k < SLICES; k++)
       read_counter(k, EV_EVICT, value, 1);
@@ -1671,6 +1758,11 @@ module fmon_top_tb;
       end
     end
     clocks(70);
+    // one jumbo segment per slice
+    for (int k = 0; k < SLICES; k++) begin
+      segment(k, 0, SYN, 0);
+      segment(k, 0, 0, 4000);
+    end
     random_traffic(90);
     clocks(300);
     for (int k = 0; k < SLICES; k++)

@@ -13,6 +13,7 @@ kinds = {
     "link": "#d02f2f",
     "port": "#3fa34d",
     "repeater": "#f0a030",
+    "clock": "#a040c0",
     "die": "#000000",
 }
 picture = db.Layout()

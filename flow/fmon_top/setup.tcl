@@ -55,9 +55,9 @@ proc load_stage {odb {mode func}} {
   read_constraints $mode
 }
 
-# Repair and port buffers join no group, and the legalizer keeps cells of no group out of every
-# region. So a new cell inside a region joins that region's group, and one over a slice joins the
-# channel nearest to it. Port buffers in the strips stay free.
+# Repair, clock and port buffers join no group, and the legalizer keeps cells of no group out of
+# every region. So a new cell inside a region joins that region's group, and one over a slice joins
+# the channel nearest to it, unless a strip is nearer. Cells in the strips stay free.
 proc join_groups {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -92,7 +92,7 @@ proc join_groups {} {
     if {$target eq ""} {
       foreach slice $slices {
         if {$x < [$slice xMin] || $x >= [$slice xMax] || $y < [$slice yMin] || $y >= [$slice yMax]} continue
-        set nearest 1e12
+        set nearest [expr {min($x - [$slice xMin], [$slice xMax] - $x)}]
         foreach entry $regions {
           lassign $entry group area
           if {![string match channel* [$group getName]]} continue
@@ -110,4 +110,38 @@ proc join_groups {} {
     }
   }
   puts "$joined new cells joined a group"
+}
+
+# Loads a stage after the clock tree. The port budgets count from the register nearest the mean
+# clock arrival, which the constraints pick as they are read, so the parasitics come first. Stand-in
+# clocks let the estimate tell clock nets from signal nets.
+proc load_clocked {odb parasitics {mode func}} {
+  global platform_dir dont_use
+  set ::clock_tree_built 1
+  read_db $odb
+  read_libraries
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_dont_use $dont_use
+  create_clock -name clk -period 1111 [get_ports clk]
+  create_clock -name hclk -period 2500 [get_ports hclk]
+  set_propagated_clock [all_clocks]
+  if {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+  } else {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $parasitics
+    }
+  }
+  read_constraints $mode
+}
+
+# placement must be legal after every legalization
+proc check_legal {what} {
+  utl::teeStringBegin
+  check_placement -verbose
+  set report [utl::teeStringEnd]
+  if {[regexp {violation|ERROR} $report]} {
+    error "$what is not legal"
+  }
 }

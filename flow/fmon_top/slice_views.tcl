@@ -11,15 +11,22 @@ define_corners $corner
 read_corner_libraries $corner $suffix
 source $platform_dir/setRC.tcl
 
-# From the tree on the clock is propagated. Before it the clock nets are unbuffered and get no wire
-# RC, so the views' clock tree paths hold only the delay of the slice's clock gates into their
+# From the tree on the clock is propagated, with the slice flow's clock wire on M5, and the final
+# database comes with its extracted parasitics. Before the tree the clock nets are unbuffered and get
+# no wire RC, so the views' clock tree paths hold only the delay of the slice's clock gates into their
 # unbuffered loads (about 2.7 ns at SS), which the top must not take for the built tree.
+set spef [file rootname $source_db].spef
 if {[regexp {^([0-9])_} [file tail $source_db] -> stage] && $stage >= 4} {
   set ::clock_tree_built 1
+  set_wire_rc -clock -layer M5
 } else {
   set_wire_rc -clock -resistance 0 -capacitance 0
 }
-estimate_parasitics -placement
+if {$stage >= 6} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # write_timing_model adds the clock port's driving cell to every arc, so the slice's constraints are
 # read with the clock port left out of set_driving_cell
@@ -43,4 +50,5 @@ write_timing_model -library_name fmon_slice_$corner -cell_name fmon_slice $slice
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $slice_views/fmon_slice.lef
 }
+report_clock_latency -include_internal_latency
 puts "fmon_slice $corner view from [file tail $source_db]"

@@ -1,0 +1,134 @@
+source [file dirname [info script]]/setup.tcl
+load_stage $flow_out/3_2_detail_place.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# The tree builder puts the memories on a macro tree of their own, clocked well ahead of the flops, so
+# their clock pins leave the net now and join the register tree once it stands.
+set clock_net [[$block findBTerm clk] getNet]
+set rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend rams $inst
+    foreach pin {rclk wclk} {
+      set iterm [$inst findITerm $pin]
+      if {[$iterm getNet] ne $clock_net} {
+        error "[$inst getName]/$pin is not on clk"
+      }
+      $iterm disconnect
+    }
+  }
+}
+
+# clock tree
+# the platform's clock wire is 51 ohm/um, while the tree runs on M5 at 19
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# way memory clocks
+# Each memory gets a buffer of its own beside its clock pins, fed from the net that feeds the nearest
+# leaf of the ungated tree, so the memory sees the flops' edge. Its two pins load 50 fF, which would
+# slow a leaf buffer that also drives flops.
+proc is_gated {net} {
+  global clock_net
+  while {$net ne $clock_net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "clock net [$net getName] has no driver"
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  if {[is_gated $input]} continue
+  set box [$inst getBBox]
+  lappend leaves [list $input [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {[llength $leaves] == 0} {
+  error "the clock tree has no ungated leaf"
+}
+
+set buffer [$db findMaster BUFx12f_ASAP7_75t_L]
+foreach inst $rams {
+  set x 0
+  set y 0
+  foreach pin {rclk wclk} {
+    lassign [[$inst findITerm $pin] getAvgXY] found pin_x pin_y
+    incr x [expr {$pin_x / 2}]
+    incr y [expr {$pin_y / 2}]
+  }
+  set nearest ""
+  foreach leaf $leaves {
+    lassign $leaf input leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $input
+      set best $distance
+    }
+  }
+  set name "clkbuf_way_[lsearch $rams $inst]"
+  set ram_buffer [odb::dbInst_create $block $buffer $name]
+  set ram_net [odb::dbNet_create $block "${name}_clk"]
+  $ram_net setSigType CLOCK
+  [$ram_buffer findITerm A] connect $nearest
+  [$ram_buffer findITerm Y] connect $ram_net
+  foreach pin {rclk wclk} {
+    [$inst findITerm $pin] connect $ram_net
+  }
+  # beside the pins, clear of the keep-out
+  set offset [expr {[$inst getOrient] eq "MY" ? 2000 : -2000 - [$buffer getWidth]}]
+  $ram_buffer setLocation [expr {$x + $offset}] $y
+  $ram_buffer setPlacementStatus PLACED
+  puts [format "%s from %s, %.1f um from its leaf" [$inst getName] [$nearest getName] [expr {$best / 1000.0}]]
+}
+global_connect
+detailed_placement
+
+# timing with the built tree: the constraints are read again, with parasitics, so that the port
+# budgets follow the tree
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints $project_root/constraints/fmon_slice.func.sdc
+puts "after the tree, before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew
+
+# setup at the slow corner, hold at both, with small margins for the routed wires
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 5 -max_utilization 70
+detailed_placement
+optimize_mirroring
+
+utl::teeStringBegin
+check_placement -verbose
+set report [utl::teeStringEnd]
+if {[regexp {violation|ERROR} $report]} {
+  error "placement after the tree is not legal"
+}
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_skew
+report_design_area
+
+write_db $flow_out/4_cts.odb
