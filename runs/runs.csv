@@ -10,3 +10,4 @@ top-trial-1,2026-12-25,2c6bfdd,fmon_top,detailed placement,-1642.8,-654753.1,-12
 top-trial-2,2026-12-25,2c6bfdd,fmon_top,global placement (detailed placement failed),-1477.5,,,,not routed,,DPL-0036 on 1486 repair buffers that joined no group
 top-trial-3,2026-12-25,1f1af2c,fmon_top,detailed placement,-372.5,-3773.8,-90.7,,not routed,,u_slice0 scan inputs on an unbuffered 700 um wire; scan enable timed in func mode
 top-trial-4,2026-12-25,7c4c45a,fmon_top,detailed placement,15.3,0.0,-54.7,,not routed,4251.8,views of slice-trial-7; hclk 756.8 ps; hold misses all at slice pins of the untreed views; north region 46.9%
+fmon_slice_full,2026-12-25,7c4c45a,fmon_slice,GDS and full sign-off run (FAIL),65.6,0.0,-20.8,0,0,3773.5,hold at TT and FF; port skew 69.6 ps and one clock pin 78.9 ps; 130 data pins over the slew limit; IR drop 0.92%; utilization 52.6%

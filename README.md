@@ -14,25 +14,28 @@ edge, egress and client east.
 
 ## Targets and results
 
-The design is not signed off. No level has been routed or run through the whole of `signoff` yet; the
-figures below come from the runs named, on the commits named.
+The design is not signed off. The slice has been routed once and run through the whole of `signoff`
+(run fmon_slice_full: SIGNOFF FAIL on hold, clock skew and slew at port registers, and data slew; every
+other check passed, DRC and LVS included). The top is placed, not yet routed. The figures below come from
+the runs named; fmon_slice_full ran on the RTL of 7c4c45a with the back-end stages that were landed
+afterwards in 250cf97.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 900 MHz (1,111 ps) | slice placed, ideal clocks: WNS +257.5 ps, TNS 0 | slice-trial-7, 2c6bfdd |
-| core clock at the top | 900 MHz | top placed, ideal clocks: WNS +15.3 ps | top-trial-4, 7c4c45a |
-| fabric clock | 400 MHz | top placed: hclk WNS +756.8 ps | top-trial-4, 7c4c45a |
-| hold at FF | met | slice -6.5 ps, top -54.7 ps (before the clock tree and hold repair) | slice-trial-7, top-trial-4 |
-| throughput | 230 Gb/s a slice | 230.42 Gb/s at both levels (bench workload) | bench, 98efbf3 and 7c4c45a |
+| core clock, setup at SS with OCV | 900 MHz (1,111 ps) | slice routed and extracted: +65.6 ps; top placed, ideal clocks: +15.3 ps | fmon_slice_full, top-trial-4 |
+| fabric clock | 400 MHz | top placed: hclk +756.8 ps | top-trial-4 |
+| hold at FF | met | slice routed: -20.8 ps on 181 endpoints (not yet repaired after routing); top placed: -54.7 ps | fmon_slice_full, top-trial-4 |
+| cycle-6 loop reserve | at least 100 ps at SS | +283.2 ps placed; +65.6 ps routed on the compare path (a miss) | slice-trial-7, fmon_slice_full |
+| throughput | 230 Gb/s a slice | 230.42 Gb/s at both levels (bench workload) | bench |
 | latency | at most 10 cycles | 10 cycles in every run of both benches | bench |
-| cycle-6 loop reserve | at least 100 ps at SS | +283.2 ps placed | slice-trial-7 |
-| partition utilization | 53% after routing, about 2:1 | 48.7% placed, core 151.956 x 76.140 um | slice-trial-7 |
+| partition utilization | 53% after routing, about 2:1 | 52.6%, core 151.956 x 76.140 um | fmon_slice_full |
 | top channels | at most 12 um | 6.036 um | top-trial-4 |
-| SLVT share | at most 35% of cells | slice 15.6% placed | slice-trial-7 |
-| static IR drop | 3% (1.0% slice, 2.0% top) | not run | |
+| SLVT share | at most 35% of cells | slice 15.6% placed, top 8.9% of its own cells | checks-1 in doc/verification_scripts.rst |
+| static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.92% | fmon_slice_full |
+| DRC, LVS, routing | clean | slice: 0 DRC beyond a stock block's, LVS pass, 0 router violations | fmon_slice_full |
 | size | about 24,000 cells a slice, 12,000 top | 18,490 a slice, 21,406 top own (synthesis) | runs/sizing.rst |
-| mutants | 26 of 30, 14 of 20 control | slice 28/30 and 20/20; top 26/30 and 19/20 | CI |
-| coverage | 90% lines and branches | slice 100% and 100% (top not yet measured) | signoff coverage |
+| mutants | 26 of 30, 14 of 20 control | slice 28/30 and 20/20; top 27/30 and 19/20 | doc/verification_mutants.rst |
+| coverage | 90% lines and branches | slice 100% and 100%; top not yet measured | fix_slice_quality |
 
 ## Status
 
@@ -41,9 +44,10 @@ of the flow-table rules (`make model`), the Python reference model and generated
 levels at full size, both self-checking benches passing, mutants in CI, constraints by mode and level, and
 both levels placed on their designed floorplans at 900 MHz.
 
-Open: clock trees, routing, GDS and the full sign-off runs of both levels; the project's own scripts that
-need routed databases (flat timing, skew and insertion at port registers); every item in
-`signoff/pending`. Weaknesses found by reasoning and not yet tested are listed in doc/design_review.rst.
+Open: the misses of the slice's full sign-off run and the cycle-6 reserve after routing (each in
+`signoff/pending`), the top's clock trees, routing, GDS and full sign-off run, the project's own scripts
+that need routed databases of both levels (flat timing, skew and insertion at port registers), coverage
+at the top, and RTL freeze. Weaknesses found by reasoning and not yet tested are listed in doc/design_review.rst.
 
 ## Tools
 
