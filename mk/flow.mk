@@ -175,13 +175,18 @@ $(SLICE_FLOW)/5_2_detail_route.odb: $(SLICE_FLOW)/5_2_detail_route.inputs
 slice-global-route: $(SLICE_FLOW)/5_1_global_route.odb
 slice-route: $(SLICE_FLOW)/5_2_detail_route.odb
 
-# final database, DEF, netlist and parasitics, then the report with extracted parasitics at both corners
-$(SLICE_FLOW)/6_final.inputs: $(SLICE_FLOW)/5_2_detail_route.odb flow/fmon_slice/finish.tcl flow/fmon_slice/final_report.tcl \
-    flow/fmon_slice/clocked.tcl flow/fmon_slice/image.py $(SLICE_COMMON) FORCE
+# parasitics, hold by cell flavour with them, then the final database, DEF and netlist
+$(SLICE_FLOW)/6_final.inputs: $(SLICE_FLOW)/5_2_detail_route.odb flow/fmon_slice/finish.tcl flow/fmon_slice/hold_swap.tcl \
+    flow/fmon_slice/clocked.tcl $(SLICE_COMMON) FORCE
 	$(inputs_hash)
 
 $(SLICE_FLOW)/6_final.odb: $(SLICE_FLOW)/6_final.inputs
 	$(call slice_stage,flow/fmon_slice/finish.tcl,6_finish)
+	$(call slice_stage,flow/fmon_slice/hold_swap.tcl,6_hold_swap)
+
+# the report with extracted parasitics at both corners
+$(SLICE_FLOW)/reports/6_final/summary.txt: $(SLICE_FLOW)/6_final.odb flow/fmon_slice/final_report.tcl flow/fmon_slice/clocked.tcl \
+    flow/fmon_slice/image.py
 	$(call slice_stage,flow/fmon_slice/final_report.tcl,6_report)
 
 # GDS from the DEF by KLayout, with the kit's cell layouts; the way memories have none. The
@@ -202,5 +207,5 @@ $(SLICE_FLOW)/6_final.gds: $(SLICE_FLOW)/6_final.odb
 	  || { tail -30 $(SLICE_FLOW)/logs/6_gds.log; exit 1; }
 	mv $(SLICE_FLOW)/6_final.new.gds $@
 
-slice-final: $(SLICE_FLOW)/6_final.gds
+slice-final: $(SLICE_FLOW)/6_final.gds $(SLICE_FLOW)/reports/6_final/summary.txt
 	cat $(SLICE_FLOW)/reports/6_final/summary.txt

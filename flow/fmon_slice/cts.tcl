@@ -90,8 +90,9 @@ foreach inst $rams {
   foreach pin {rclk wclk} {
     [$inst findITerm $pin] connect $ram_net
   }
-  # beside the pins, clear of the keep-out
-  set offset [expr {[$inst getOrient] eq "MY" ? 2000 : -2000 - [$buffer getWidth]}]
+  # 4 um into the channel: at the row ends beside the memory the rails are far from a strap, and
+  # this buffer draws the most current there (7.5 mV of drop with it 2 um from the pins)
+  set offset [expr {[$inst getOrient] eq "MY" ? 4000 : -4000 - [$buffer getWidth]}]
   $ram_buffer setLocation [expr {$x + $offset}] $y
   $ram_buffer setPlacementStatus PLACED
   puts [format "%s from %s, %.1f um from its leaf" [$inst getName] [$nearest getName] [expr {$best / 1000.0}]]
@@ -107,11 +108,10 @@ read_constraints $project_root/constraints/fmon_slice.func.sdc
 puts "after the tree, before repair"
 report_worst_slack -max
 report_worst_slack -min
-report_clock_skew
 
-# setup at the slow corner, hold at both, with small margins for the routed wires
+# Setup at the slow corner. Hold waits for the balanced tree and the routes' parasitics, since
+# at this point the skew that it would mend is mostly the estimate's.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 5 -max_utilization 70
 detailed_placement
 optimize_mirroring
 
@@ -128,7 +128,6 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
-report_clock_skew
 report_design_area
 
 write_db $flow_out/4_cts.odb

@@ -22,8 +22,30 @@ if {[regexp {violation|ERROR} $report]} {
   error "placement with fill is not legal"
 }
 
+# A keep-out of 0.1 um on M2 and M3 along the north edge of the memory block. Without it the router
+# left one spacing marker there against a memory's M3 obstruction, through 64 passes and again after
+# the net was ripped up. It goes again once the wires are in.
+set tech [[ord::get_db] getTech]
+set north 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set north [expr {max($north, [[$inst getBBox] yMax])}]
+  }
+}
+set keepouts {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![[$inst getMaster] isBlock] || [$box yMax] != $north} continue
+  foreach layer {M2 M3} {
+    lappend keepouts [odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $north [$box xMax] [expr {$north + 100}]]
+  }
+}
+
 set_routing_layers -signal M2-M6 -clock M4-M6
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -drc_report_iter_step 5 -verbose 1
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 
 # ASAP7's technology LEF has no antenna rules, so this only confirms that none apply
 check_antennas

@@ -13,6 +13,18 @@ report_checks -path_delay min -corner fast -group_path_count 10 -format full_clo
 report_checks -path_delay min -corner slow -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/hold_paths_slow.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
+# the cycle-6 loop, from the read data of every way and from the slot registers to the flow-table registers
+set ways [get_cells -filter "ref_name == fakeregfile_128x64"]
+report_checks -path_delay max -corner slow -through [get_pins -of_objects $ways -filter "direction == output"] \
+  -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded -fields {fanout} -digits 1 > $reports/flow_table_loop.rpt
+set loop_slack 1e9
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 1111] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  if {[string match u_flow_table.* $endpoint] && ![string match *u_macro* $endpoint]} {
+    set loop_slack [expr {min($loop_slack, [get_property $path slack])}]
+  }
+}
+
 # clock arrival at every register, midway between early and late, as the port budgets count it
 lassign [::clock_arrival::measure clk] name latencies means
 set port_registers {}
@@ -63,7 +75,7 @@ foreach inst [$block getInsts] {
         SDFH* { dict incr counts flops }
         BUF* - INV* {
           dict incr counts buffers
-          if {[regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
+          if {[regexp {^(clkbuf|delaybuf|clkdelay)} [$inst getName]]} {
             dict incr counts clock_buffers
           }
         }
@@ -83,6 +95,7 @@ foreach inst [$block getInsts] {
 
 set summary [open $reports/summary.txt w]
 puts $summary [format "setup WNS %.1f ps, TNS %.1f ps (slow)" [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
+puts $summary [format "flow-table registers: worst setup slack %.1f ps (slow)" $loop_slack]
 foreach corner {fast slow} {
   puts $summary [format "hold WNS %.1f ps, TNS %.1f ps (%s)" [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner] $corner]
 }

@@ -11,18 +11,9 @@ foreach net [$block getNets] {
   }
 }
 
-# final views, written before extraction, which drops the router's patches
-write_db $flow_out/6_final.odb
-write_def $flow_out/6_final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $flow_out/6_final.v
+# the database is written before extraction, which drops the router's patches; the hold step after
+# this one writes the final views
+write_db $flow_out/6_final.new.odb
 
 # one set of extraction rules, read for both corners
 define_process_corner -ext_model_index 0 X

@@ -16,12 +16,22 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_design.rpt
 
+# Hold takes a margin of 12 ps, because the detailed routes took about 7 ps from what the routes'
+# estimate had left. The hold buffers lengthen some nets, so slew is mended again, and a second pass
+# mends what that and the legalizer's moves take back.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 5 -max_utilization 70 -verbose
+repair_timing -hold -hold_margin 12 -max_utilization 70 -max_buffer_percent 40 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_timing.rpt
+
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -hold -hold_margin 10 -max_utilization 70
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
 
 utl::teeStringBegin
 check_placement -verbose

@@ -23,9 +23,10 @@ estimate_parasitics -global_routing
 # Clock balance
 # The tree builder balances with wires that it takes to be short. Its long nets, which cross the
 # memory block, come out up to 70 ps late once routed, and the routes' parasitics give the same as
-# extraction. So the tree is walked with the routes' parasitics: a flop far from its leaf moves to
-# the nearest leaf of its own gate, and every branch that arrives early at both corners gets a buffer
-# in front, until all lie within the port window of the mean.
+# extraction. So the tree is walked with the routes' parasitics: a buffer that stands far from its
+# loads (one was legalized into a channel 50 um from all of them) moves to their centre, a flop far
+# from its leaf moves to the nearest leaf of its own gate, and every branch that arrives early at both
+# corners gets a buffer in front, until all lie within the port window of the mean.
 proc clock_tree {} {
   global block
   set nodes [dict create]
@@ -63,14 +64,60 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc rehome_far_sinks {limit} {
+proc recentre_far_buffers {limit} {
+  lassign [clock_tree] nodes sinks
+  set moved 0
+  dict for {node entry} $nodes {
+    if {![string match BUF* [[$node getMaster] getName]]} continue
+    set output [$node findITerm Y]
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found load_x load_y
+      incr x $load_x
+      incr y $load_y
+      incr loads
+    }
+    if {$loads == 0} continue
+    set x [expr {$x / $loads}]
+    set y [expr {$y / $loads}]
+    lassign [center $node] node_x node_y
+    if {abs($x - $node_x) + abs($y - $node_y) > $limit} {
+      set box [$node getBBox]
+      $node setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Each flop, or each leaf buffer, that stands far from its driver moves to the nearest driver of
+# the same kind under the same gate.
+proc rehome_far_loads {kind limit} {
   lassign [clock_tree] nodes sinks
   set leaves [dict create]
   dict for {inst leaf} $sinks {
     dict set leaves $leaf 1
   }
+  set loads [dict create]
+  if {$kind eq "flops"} {
+    set loads $sinks
+    set pin CLK
+  } else {
+    dict for {leaf value} $leaves {
+      dict set loads $leaf [dict get $nodes $leaf parent]
+    }
+    set leaves [dict create]
+    dict for {leaf parent} $loads {
+      dict set leaves $parent 1
+    }
+    set pin A
+  }
   set moved 0
-  dict for {inst leaf} $sinks {
+  dict for {inst leaf} $loads {
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
     lassign [center $inst] x y
     lassign [center $leaf] leaf_x leaf_y
     set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
@@ -88,7 +135,7 @@ proc rehome_far_sinks {limit} {
       }
     }
     if {$best ne $leaf && $best_distance < $distance - 5000} {
-      set clock_pin [$inst findITerm CLK]
+      set clock_pin [$inst findITerm $pin]
       $clock_pin disconnect
       $clock_pin connect [[$best findITerm Y] getNet]
       incr moved
@@ -181,13 +228,15 @@ proc port_window {} {
 
 puts "clock before balance: within [port_window] ps of the mean"
 global_route -start_incremental
-puts "flops moved to a nearer leaf: [rehome_far_sinks 15000]"
+puts "clock buffers moved to the centre of their loads: [recentre_far_buffers 20000]"
+puts "leaf buffers moved to a nearer driver: [rehome_far_loads leaves 25000]"
+puts "flops moved to a nearer leaf: [rehome_far_loads flops 15000]"
 global_connect
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-for {set round 0} {$round < 12} {incr round} {
+for {set round 0} {$round < 20} {incr round} {
   global_route -start_incremental
   lassign [delay_early_branches $round] inserted slow_mean fast_mean
   puts [format "balance round %d: %d delay buffers, mean %.1f ps slow, %.1f ps fast" $round $inserted \
