@@ -1,9 +1,16 @@
 # delay chains of the clk branches
 # Each branch of clk (the north region, each link, each slice's pin) has a chain of delay buffers
-# between its trunk tap and its head buffer. balance_clocks sets every chain's length so that the
-# north flops, the link flops and the flops inside each slice meet at the fast corner, where hold
-# binds. A slice's flops are its pin's arrival plus the clock tree path of its view.
-set chain_cell BUFx2_ASAP7_75t_L
+# between its trunk tap and its head buffer. balance_clocks sets every chain so that the north flops,
+# the link flops and the flops inside each slice meet at the fast and at the slow corner. A slice's
+# flops are its pin's arrival plus the clock tree path of its view.
+#
+# The trunk's delay is mostly wire and grows by 1.4 from the fast corner to the slow one, a chain of
+# small buffers by 1.8. So a chain has hops, buffers like the trunk's each driving a wire of about a
+# slice pitch across its region, ahead of small buffers, and the two counts are solved from both
+# corners' shortfalls.
+set hop_cell BUFx16f_ASAP7_75t_L
+set delay_cell BUFx2_ASAP7_75t_L
+set hop_span 86.4
 set branches [list clk_north]
 for {set k 0} {$k < 8} {incr k} {
   lappend branches clk_link_$k clk_slice_$k
@@ -20,40 +27,71 @@ proc chain_elements {head} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match ${head}_delay_* [$driver getName]]} break
+    if {$driver eq "" || ![regexp "^${head}_(hop|delay)_\[0-9\]+\$" [$driver getName]]} break
     set elements [linsert $elements 0 $driver]
     set net [[$driver findITerm A] getNet]
   }
   return $elements
 }
 
-proc set_chain {head count} {
-  global chain_cell
+proc chain_counts {head} {
+  set hops 0
+  set delays 0
+  foreach element [chain_elements $head] {
+    if {[string match ${head}_hop_* [$element getName]]} {
+      incr hops
+    } else {
+      incr delays
+    }
+  }
+  return [list $hops $delays]
+}
+
+proc set_chain {head hops delays} {
+  global hop_cell delay_cell hop_span
   set block [ord::get_db_block]
   set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
   set head_inst [$block findInst $head]
   set elements [chain_elements $head]
-  if {[llength $elements] == $count} return
-  if {[llength $elements]} {
-    set tap [[[lindex $elements 0] findITerm A] getNet]
+  lassign [chain_counts $head] old_hops old_delays
+  if {$old_hops == $hops && $old_delays == $delays} return
+
+  # with the same hops only the small buffers are built again, so that the hops' wires stay
+  set first [expr {$old_hops == $hops ? $hops : 0}]
+  if {[llength $elements] > $first} {
+    set tap [[[lindex $elements $first] findITerm A] getNet]
   } else {
     set tap [[$head_inst findITerm A] getNet]
   }
   [$head_inst findITerm A] disconnect
-  foreach element $elements {
+  foreach element [lrange $elements $first end] {
     set output [[$element findITerm Y] getNet]
     odb::dbInst_destroy $element
     odb::dbNet_destroy $output
   }
+
+  # hops zigzag across the die on the head's row, small buffers stand at the head
   lassign [$head_inst getLocation] x y
+  set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
   set net $tap
-  for {set index 0} {$index < $count} {incr index} {
-    set element [odb::dbInst_create $block [$db findMaster $chain_cell] ${head}_delay_$index]
+  for {set index $first} {$index < $hops + $delays} {incr index} {
+    if {$index < $hops} {
+      set name ${head}_hop_$index
+      set master $hop_cell
+      set side [expr {$index % 2 ? 1 : -1}]
+      set location [list [expr {round($middle + $side * $hop_span / 2 * $dbu)}] $y]
+    } else {
+      set name ${head}_delay_[expr {$index - $hops}]
+      set master $delay_cell
+      set location [list $x $y]
+    }
+    set element [odb::dbInst_create $block [$db findMaster $master] $name]
     [$element findITerm A] connect $net
-    set net [odb::dbNet_create $block ${head}_delay_$index]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$element findITerm Y] connect $net
-    $element setLocation $x $y
+    $element setLocation {*}$location
     $element setPlacementStatus PLACED
   }
   [$head_inst findITerm A] connect $net
@@ -90,46 +128,69 @@ proc branch_arrivals {corner} {
   return $arrivals
 }
 
-# chain delay from the tap to the head buffer's input, in ps
-proc chain_delay {head corner} {
+# delays of the chain's hops and of its small buffers, in ps
+proc chain_delays {head corner} {
   set elements [chain_elements $head]
-  if {![llength $elements]} {
-    return 0.0
+  lassign [chain_counts $head] hops delays
+  set end [pin_arrival $head/A $corner]
+  if {$delays} {
+    set middle [pin_arrival [[lindex $elements $hops] getName]/A $corner]
+  } else {
+    set middle $end
   }
-  return [expr {[pin_arrival $head/A $corner] - [pin_arrival [[lindex $elements 0] getName]/A $corner]}]
+  if {$hops} {
+    set start [pin_arrival [[lindex $elements 0] getName]/A $corner]
+  } else {
+    set start $middle
+  }
+  return [list [expr {$middle - $start}] [expr {$end - $middle}]]
 }
 
 # The slices sit slice_offset ps from the others, which trades hold between the ingress and the
 # egress ports.
-proc balance_clocks {corner rounds prepare settle} {
+proc balance_clocks {rounds prepare settle} {
   global branches slice_offset
+  set defaults {fast {33.0 10.0} slow {46.0 18.0}}
   for {set round 0} {$round < $rounds} {incr round} {
-    set arrivals [branch_arrivals $corner]
-    set bases {}
-    set steps {}
-    set target -1e9
-    foreach branch $branches {
-      set delay [chain_delay $branch $corner]
-      set count [llength [chain_elements $branch]]
-      set offset [expr {[string match clk_slice_* $branch] ? $slice_offset : 0.0}]
-      dict set bases $branch [expr {[dict get $arrivals $branch] - $delay}]
-      dict set steps $branch [expr {$count ? $delay / $count : ($corner eq "fast" ? 9.0 : 15.0)}]
-      set target [expr {max($target, [dict get $bases $branch] - $offset)}]
+    foreach corner {fast slow} {
+      set arrivals [branch_arrivals $corner]
+      dict set target $corner -1e9
+      foreach branch $branches {
+        lassign [chain_counts $branch] hops delays
+        lassign [chain_delays $branch $corner] hop_delay small_delay
+        set offset [expr {[string match clk_slice_* $branch] ? $slice_offset : 0.0}]
+        set base [expr {[dict get $arrivals $branch] - $hop_delay - $small_delay}]
+        dict set bases $branch $corner $base
+        lassign [dict get $defaults $corner] hop_step small_step
+        dict set steps $branch $corner [list [expr {$hops ? $hop_delay / $hops : $hop_step}] \
+          [expr {$delays ? $small_delay / $delays : $small_step}]]
+        dict set target $corner [expr {max([dict get $target $corner], $base - $offset)}]
+      }
     }
     set counts {}
     foreach branch $branches {
       set offset [expr {[string match clk_slice_* $branch] ? $slice_offset : 0.0}]
-      set needed [expr {$target + $offset - [dict get $bases $branch]}]
-      set count [expr {max(0, round($needed / [dict get $steps $branch]))}]
-      if {$count != [llength [chain_elements $branch]]} {
-        dict set counts $branch $count
+      set fast_need [expr {[dict get $target fast] + $offset - [dict get $bases $branch fast]}]
+      set slow_need [expr {[dict get $target slow] + $offset - [dict get $bases $branch slow]}]
+      lassign [dict get $steps $branch fast] hop_fast small_fast
+      lassign [dict get $steps $branch slow] hop_slow small_slow
+      set ratio [expr {$small_slow / $small_fast}]
+      set spread [expr {$hop_slow - $ratio * $hop_fast}]
+      if {abs($spread) < 3.0} {
+        error "hops and small buffers of $branch scale alike from the fast corner to the slow one"
+      }
+      set hops [expr {max(0, round(($slow_need - $ratio * $fast_need) / $spread))}]
+      set delays [expr {max(0, round(($fast_need - $hops * $hop_fast) / $small_fast))}]
+      if {[chain_counts $branch] ne [list $hops $delays]} {
+        dict set counts $branch [list $hops $delays]
       }
     }
-    puts [format "balance round %d at %s: target %.1f ps, %d chains to change" $round $corner $target [dict size $counts]]
+    puts [format "balance round %d: targets %.1f ps fast and %.1f ps slow, %d chains to change" $round \
+      [dict get $target fast] [dict get $target slow] [dict size $counts]]
     if {![dict size $counts]} break
     uplevel #0 $prepare
-    dict for {branch count} $counts {
-      set_chain $branch $count
+    dict for {branch pair} $counts {
+      set_chain $branch {*}$pair
     }
     uplevel #0 $settle
   }
@@ -140,8 +201,31 @@ proc report_branches {} {
   foreach corner {fast slow} {
     set arrivals [branch_arrivals $corner]
     foreach branch $branches {
-      puts [format "FIGURE branch %s %s: flops %.1f ps, chain of %d, %.1f ps" $branch $corner \
-        [dict get $arrivals $branch] [llength [chain_elements $branch]] [chain_delay $branch $corner]]
+      lassign [chain_counts $branch] hops delays
+      lassign [chain_delays $branch $corner] hop_delay small_delay
+      puts [format "FIGURE branch %s %s: flops %.1f ps, %d hops %.1f ps, %d buffers %.1f ps" $branch $corner \
+        [dict get $arrivals $branch] $hops $hop_delay $delays $small_delay]
     }
   }
+}
+
+# On the routed database only the small buffers change, towards the north region's flops, from
+# which the port budgets count, at the fast corner. A chain without small buffers can't be shortened.
+proc trim_chains {corner} {
+  global branches
+  set arrivals [branch_arrivals $corner]
+  set reference [dict get $arrivals clk_north]
+  set changed {}
+  foreach branch [lrange $branches 1 end] {
+    lassign [chain_counts $branch] hops delays
+    lassign [chain_delays $branch $corner] hop_delay small_delay
+    set step [expr {$delays ? $small_delay / $delays : ($corner eq "fast" ? 10.0 : 18.0)}]
+    set count [expr {max(0, $delays + round(($reference - [dict get $arrivals $branch]) / $step))}]
+    if {$count != $delays} {
+      set_chain $branch $hops $count
+      lappend changed $branch
+    }
+  }
+  puts [format "trim at %s: reference %.1f ps, %d chains changed" $corner $reference [llength $changed]]
+  return $changed
 }

@@ -28,7 +28,7 @@ foreach iterm [$clock_net getITerms] {
 proc clock_buffer {name master x y input loads} {
   global block db dbu
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
@@ -72,7 +72,7 @@ check_legal "placement after the tree"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set slice_offset 0.0
-balance_clocks fast 4 {} {
+balance_clocks 5 {} {
   join_groups
   detailed_placement
   estimate_parasitics -placement

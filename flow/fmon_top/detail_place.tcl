@@ -3,12 +3,14 @@ load_stage $flow_out/3_1_global_place.odb
 
 # slew, capacitance and fanout, and repeaters on the long nets between the north region and the links
 # The scan enable and the core reset reach thousands of flops, and a fanout limit gives them a tree
-# rather than buffers in series. The wire limit puts a repeater at least every 100 um on the
-# north-south nets, which cross up to 700 um of slices. Repeaters over a slice move to the nearest
-# channel.
+# rather than buffers in series. Case analysis would keep the scan enable out of repair, so it is
+# lifted here. The wire limit puts a repeater at least every 100 um on the north-south nets, which
+# cross up to 700 um of slices. Repeaters over a slice move to the nearest channel.
 estimate_parasitics -placement
 set_max_fanout 20 [current_design]
+unset_case_analysis [get_ports scan_enable]
 repair_design -max_wire_length 100 -verbose
+set_case_analysis 0 [get_ports scan_enable]
 join_groups
 detailed_placement
 

@@ -16,8 +16,8 @@ filler_placement $fill
 global_connect
 check_legal "placement with fill"
 
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log \
-  -bottom_routing_layer M1 -top_routing_layer M7 -drc_report_iter_step 5 -verbose 1
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -drc_report_iter_step 5 -verbose 1
 
 # ASAP7's technology LEF has no antenna rules, so this only confirms that none apply
 check_antennas

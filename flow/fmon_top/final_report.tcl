@@ -87,6 +87,22 @@ if {$mode eq "func"} {
   foreach net {VDD VSS} {
     check_power_grid -net $net
   }
+
+  # static drop over the M7 straps at the default activity
+  # the platform gives M8 and M9 no resistance, which stops the analysis (PSM-0021) though the grid
+  # ends on M7, so they get the extraction rules' values
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+  foreach net {VDD VSS} {
+    utl::teeStringBegin
+    analyze_power_grid -net $net -corner slow -source_type STRAPS
+    set drop [utl::teeStringEnd]
+    foreach line [split $drop \n] {
+      if {[regexp {(Worstcase|Average) (voltage|IR drop)} $line]} {
+        puts $summary "FIGURE $net [string trim $line]"
+      }
+    }
+  }
   draw_cells $reports/routed.png
 }
 close $summary

@@ -8,7 +8,11 @@ global_placement -routability_driven -density 0.70 -pad_left 1 -pad_right 1
 source [file dirname [info script]]/stitch.tcl
 
 # a buffer at every port, placed at the pin
+# buffer_ports skips an input under case analysis, and the scan enable is under it in both modes,
+# though it switches between shift and capture
+unset_case_analysis [get_ports scan_enable]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set_case_analysis 0 [get_ports scan_enable]
 global_connect
 
 estimate_parasitics -placement

@@ -42,12 +42,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_slice_clocks
 set slice_offset 0.0
-# Incremental routing around the chain edits left the estimator inconsistent (EST-0104 in
-# repair_design), so each round routes afresh.
-balance_clocks fast 4 {} {
+# After the chain edits the estimator is left inconsistent (EST-0104 in repair_design) unless the
+# placement estimate is made once before the routed one, so each round routes afresh and does that.
+balance_clocks 5 {} {
   join_groups
   detailed_placement
   global_route
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
 }
 report_branches
@@ -66,8 +67,8 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 5 -max_utilization 70
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 5
 global_route -start_incremental
 join_groups
 detailed_placement

@@ -6,7 +6,7 @@ load_clocked $flow_out/$::env(HOLD_IN).odb placement shift
 puts "shift mode, before repair"
 report_worst_slack -min
 report_tns -min
-repair_timing -hold -hold_margin 5 -max_utilization 70
+repair_timing -hold -hold_margin 5
 join_groups
 detailed_placement
 check_legal "placement after the shift-mode repair"
