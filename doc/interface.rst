@@ -709,7 +709,8 @@ follow.
      - cycle R
      - not affected
    * - slice ``cfg_*``, ``timestamp_epoch``
-     - Cycle R. The enables in force are 0 until the first packet boundary after R.
+     - Cycle R, with reset values. The configuration is sent again and reaches the pins between R + 6
+       and R + 8, and the enables in force stay 0 until the first packet boundary at or after that.
      - not affected
    * - slice ``sweep_valid``
      - A pulse whose slot falls after the clear (from S + 129). Earlier pulses are ignored.

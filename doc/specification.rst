@@ -387,10 +387,43 @@ Top level
 Timestamp and epoch
 -------------------
 
-The timestamp is a 64-bit count of ``clk`` cycles, 0 after a core reset. The epoch sent to the slices is
-``timestamp[shift+7:shift]``, where shift is EPOCH_SHIFT and values above 56 act as 56. It is registered and
-passes the link register. At the reset value of 16 an epoch is 65,536 cycles (72.8 us), the 8-bit epoch wraps
-every 18.6 ms and the default timeout of 64 epochs is 4.66 ms.
+The timestamp is a 64-bit count of ``clk`` cycles. It is held at 0 during a core reset and counts from the
+end of the top's synchronized core reset. No register enables it, and neither the configuration nor a
+fabric reset changes it. It is 0 in the cycle that begins at the 2nd rising ``clk`` edge after ``rst_n``
+rises (the 3rd when the first synchronizer flop misses the edge) and rises by one at every edge after that.
+E0 always comes two edges after the end of that reset, and the timestamp is therefore 2 in cycle R of every
+slice, whichever edge the synchronizer took. It wraps from 2^64 - 1 to 0, which takes about 650 years at
+900 MHz. The low word wraps every 2^32 cycles (4.77 s), and its carry into the high word is registered one
+cycle ahead, so the count is exact in every cycle.
+
+.. list-table:: Timestamp after a core reset
+   :header-rows: 1
+   :widths: 60 40
+
+   * - cycle
+     - timestamp
+   * - while the top's synchronized core reset holds
+     - 0
+   * - the cycle that begins at the edge where that reset ends (2nd or 3rd edge after ``rst_n`` rises)
+     - 0
+   * - cycle R of the slices
+     - 2
+   * - cycle R + j
+     - j + 2
+
+A read of TIMESTAMP_LO returns the low word of a snapshot of the timestamp, and a following read of
+TIMESTAMP_HI returns the high word of the same snapshot. The snapshot holds the timestamp as registered in
+the cycle before the ``clk`` edge that takes it. When the snapshot crossing is idle, the request leaves the
+fabric at the ``hclk`` edge that ends the first cycle of the read's data phase, and the core side takes the
+snapshot at the 6th ``clk`` edge after that request (the 7th when the request synchronizer misses). A read
+value V therefore means that the snapshot was taken in the cycle in which the timestamp was V, which is
+cycle R + V - 2 of the last core reset.
+
+The epoch sent to the slices is ``timestamp[shift+7:shift]``, where shift is the core's copy of EPOCH_SHIFT
+and values above 56 act as 56. It is registered and passes the link register, so the slice pins carry in
+cycle R + j the epoch of the timestamp value j, and the epoch is 0 in cycle R. From a core reset until the
+resent configuration arrives (under Resets), the shift is the reset value of 16. At that value an epoch is
+65,536 cycles (72.8 us), the 8-bit epoch wraps every 18.6 ms and the default timeout of 64 epochs is 4.66 ms.
 
 Sweep generator
 ---------------
@@ -420,6 +453,35 @@ into a snapshot register in one ``clk`` cycle, taking the value registered befor
 answers. A read of a low word takes the snapshot, and the high word is served from it, so a carry between
 the two reads never tears the value. The register map, the responses and the wait states are given in
 *Ailanthus-FMON interface*.
+
+STATUS[0], the core reset as the fabric sees it through its synchronizer, decides whether a counter or
+timestamp read gets its data. The slave looks at STATUS[0] in every cycle of the data phase, not at the
+address phase. In the first data-phase cycle it holds the value that the synchronizer took at the ``hclk``
+edge that ends the address phase, which is also the bit that a STATUS read with the same address phase
+returns.
+
+.. list-table:: Counter and timestamp reads around a core reset
+   :header-rows: 1
+   :widths: 40 60
+
+   * - STATUS[0] in the data phase
+     - response
+   * - 1 in the first cycle
+     - ERROR in two cycles, and no snapshot is requested
+   * - 0 in the first cycle, 1 in a later cycle
+     - ERROR, starting in the first cycle with STATUS[0] at 1, and the pending snapshot is abandoned
+   * - 0 in every cycle
+     - OKAY with the data
+
+A read therefore ends OKAY exactly when STATUS[0] is 0 in every cycle of its data phase. This includes
+``COUNTER_HI`` and ``TIMESTAMP_HI`` reads that would otherwise be served from a record. STATUS[0] rises at the
+2nd ``hclk`` edge (the 3rd when the synchronizer misses) after the top's synchronized core reset begins, and
+that reset begins at the 2nd ``clk`` edge (the 3rd) after ``rst_n`` falls. A read that ends before STATUS[0]
+rises gets OKAY with a value from before the reset. STATUS[0] falls at the 2nd ``hclk`` edge (the 3rd) after
+the synchronized reset ends, so a read in the last cycles of the reset, after ``rst_n`` has risen, still
+ends with ERROR although the core already runs. STATUS[0] rises again only with the next core reset. Once a
+STATUS read has returned bit 0 as 0, every later counter or timestamp read ends OKAY until ``rst_n`` falls
+again.
 
 Crossings
 ---------
@@ -480,6 +542,54 @@ The fabric reset path is ``hresetn`` to ``fmon_sync`` to the fabric reset. The A
 even while the synchronized reset still holds the fabric, because masters drive IDLE while ``hresetn`` is
 low. A transfer captured in that time is held with ``hreadyout`` low in its data phase until the reset ends,
 and is then served. An access in its data phase when the fabric reset begins is abandoned.
+
+Configuration after a core reset
+--------------------------------
+
+During a core reset the core side of the configuration crossing holds the reset values of the registers
+(every enable 0, AGE_TIMEOUT 64, SWEEP_INTERVAL 64 and EPOCH_SHIFT 16), while the fabric keeps the
+programmed registers. From cycle R until the resent configuration reaches their pins, the slices therefore run
+with tracking and copies disabled and a timeout of 64. Each forwards every packet that the discard rule lets
+through, without a lookup or a copy, and the sweep generator and the epoch use an interval of 64 and a shift
+of 16.
+
+The fabric marks the configuration pending in every cycle in which STATUS[0] is 1 and sends nothing in that
+time. It sends the registers as they stand in the first cycle in which STATUS[0] is 0, so a register write
+made during the reset is part of the resend. A transfer that was in flight when the reset came, or that the
+fabric started before it saw the reset, is acknowledged before the core reset ends, because the minimum
+length of ``rst_n`` covers it (under Minimum reset lengths). The crossing is therefore idle when STATUS[0]
+falls, and the resend never waits for an earlier transfer.
+
+.. list-table:: Resend after a core reset
+   :header-rows: 1
+   :widths: 50 50
+
+   * - step
+     - edge
+   * - the top's synchronized core reset ends
+     - 2nd ``clk`` edge after ``rst_n`` rises, 3rd when the synchronizer misses
+   * - STATUS[0] falls
+     - 2nd ``hclk`` edge after that, 3rd when the synchronizer misses
+   * - the request toggles and the held copy loads
+     - the next ``hclk`` edge
+   * - the core's configuration registers load
+     - 3rd ``clk`` edge after the request, 4th when the synchronizer misses
+   * - the slices' ``cfg_*`` pins change, through the link registers
+     - the next ``clk`` edge
+
+From the end of the synchronized reset to the slice pins the path is at most 3 ``hclk`` periods and
+4 ``clk`` periods (11.9 ns), and more than 2 ``hclk`` periods and 3 ``clk`` periods. Every slice therefore
+sees the resent configuration at its pins from cycle R + 6 at the earliest and cycle R + 8 at the latest,
+which is the 13th rising ``clk`` edge after ``rst_n`` rises at the latest (13.3 ns). The bound assumes that a
+synchronizer misses an edge only when its input changed less than 139 ps (an eighth of a ``clk`` period)
+before it.
+
+Each slice applies the resent values from the first packet whose cycle 0 is at or after that cycle (under
+Configuration). A slice whose resent enable is 1 starts a table clear again in the first cycle in which the
+enable is in force, which restarts the clear that began in cycle R. On an idle link that is cycle R + 10 at
+the latest, so every lookup with its slot in cycle R + 139 or later sees a cleared table and is tracked.
+These counts are derived from the RTL. The ``core_reset`` run checks that the slices follow the programmed
+configuration after a core reset, but it does not time the resend.
 
 Minimum reset lengths
 ---------------------
