@@ -1,5 +1,5 @@
 # landing checks
-CI_FUNCTION := lock,design,bench,mutants
+CI_FUNCTION := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function-slice ci-function-top ci-flow ci-early ci-floorplan ci-checks
 
