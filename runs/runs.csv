@@ -11,3 +11,7 @@ top-trial-2,2026-12-25,2c6bfdd,fmon_top,global placement (detailed placement fai
 top-trial-3,2026-12-25,1f1af2c,fmon_top,detailed placement,-372.5,-3773.8,-90.7,,not routed,,u_slice0 scan inputs on an unbuffered 700 um wire; scan enable timed in func mode
 top-trial-4,2026-12-25,7c4c45a,fmon_top,detailed placement,15.3,0.0,-54.7,,not routed,4251.8,views of slice-trial-7; hclk 756.8 ps; hold misses all at slice pins of the untreed views; north region 46.9%
 fmon_slice_full,2026-12-25,7c4c45a,fmon_slice,GDS and full sign-off run (FAIL),65.6,0.0,-20.8,0,0,3773.5,hold at TT and FF; port skew 69.6 ps and one clock pin 78.9 ps; 130 data pins over the slew limit; IR drop 0.92%; utilization 52.6%
+slice-route-2,2026-12-25,250cf97 with flow edits landed in ccc2459,fmon_slice,GDS,129.6,0.0,-7.0,0,0,,clock balanced on the routes' parasitics; hold margin 5 ps; 15 hold endpoints miss
+slice-route-3,2026-12-25,250cf97 with flow edits landed in ccc2459,fmon_slice,GDS,125.5,0.0,6.9,0,0,,hold margin 15 ps; 5683 hold buffers; VDD drop 1.075%
+slice-route-5,2026-12-25,250cf97 with flow edits landed in ccc2459,fmon_slice,GDS,113.3,0.0,0.4,0,0,,buffers recentred; one hold miss mended by a flavour swap
+slice-route-7,2026-12-26,ccc2459,fmon_slice,GDS and full sign-off run (PASS),146.6,0.0,6.4,0,0,3916.6,keep-out on the memory block's north edge; flavour swaps to 6 ps; utilization 53.3% by the project's reading
