@@ -153,14 +153,16 @@ $(TOP_FLOW)/5_2_detail_route.odb: $(TOP_FLOW)/5_2_detail_route.inputs
 top-global-route: $(TOP_FLOW)/5_1_global_route.odb
 top-route: $(TOP_FLOW)/5_2_detail_route.odb
 
-# final database, DEF, netlist and parasitics, then the reports of both modes with extracted parasitics
-$(TOP_FLOW)/6_final.inputs: $(TOP_FLOW)/5_2_detail_route.odb flow/fmon_top/finish.tcl flow/fmon_top/final_report.tcl \
+# parasitics, hold by cell flavour in each mode, the final database, DEF and netlist, then the reports of both modes with extracted parasitics
+$(TOP_FLOW)/6_final.inputs: $(TOP_FLOW)/5_2_detail_route.odb flow/fmon_top/finish.tcl flow/fmon_top/hold_swap.tcl flow/fmon_top/final_report.tcl \
     flow/fmon_top/figures.tcl flow/fmon_top/clock_report.tcl flow/fmon_top/tracks.tcl flow/fmon_top/image.py \
     $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
 	$(top_inputs_hash)
 
 $(TOP_FLOW)/6_final.odb: $(TOP_FLOW)/6_final.inputs
 	$(call top_session,flow/fmon_top/finish.tcl,6_1_finish)
+	$(call top_session,flow/fmon_top/hold_swap.tcl,6_1_hold_swap_func,SWAP_MODE=func)
+	$(call top_session,flow/fmon_top/hold_swap.tcl,6_1_hold_swap_shift,SWAP_MODE=shift)
 	$(call top_session,flow/fmon_top/final_report.tcl,6_2_report_func,REPORT_MODE=func)
 	$(call top_session,flow/fmon_top/final_report.tcl,6_2_report_shift,REPORT_MODE=shift)
 
