@@ -6,8 +6,9 @@ The sign-off command judges most properties of ``fmon_slice`` and ``fmon_top``. 
 cover what it leaves out: the state of the control outputs after a reset from power-up, the scan chains of
 the placed netlists, and the share of SLVT cells and the utilization of each database. Each script has a
 make target in ``mk/checks.mk`` and a fault twin that damages a copy of its input and must fail. Flat timing
-across the hierarchy and clock skew and insertion delay at the port registers need routed databases of both
-levels, which do not exist yet, so they have no script so far.
+across the hierarchy and the clock insertion delay at the port registers are described in *Ailanthus-FMON
+flat timing and port-register clocks*, with their targets in ``mk/flat.mk``. ``make signoff`` runs every one of these scripts on the
+final databases of both levels.
 
 .. list-table:: Scripts and targets
    :header-rows: 1
@@ -351,18 +352,5 @@ Run checks-1, on 25 December 2026.
      -
 
 These are placed databases. The utilization grows with the clock tree, the hold buffers and the repair
-after placement, so the slice's figure must be read again on the routed database.
-
-Left out so far
-===============
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - check
-     - reason
-   * - flat timing across the hierarchy
-     - needs the routed slice and the routed top, with parasitics of both
-   * - skew and insertion delay at the port registers
-     - needs the clock trees of the routed slice and top
+after placement, so the slice's figure must be read again on the routed database. On the routed slice of
+slice-route-7 the flow's final report gives 53.3%, over the limit, and the miss stands in signoff/pending.
