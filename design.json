@@ -71,6 +71,7 @@
       "+test=counters",
       "+test=core_reset",
       "+test=fabric_reset",
+      "+test=fabric_reset_snapshot",
       "+test=resets_together",
       "+test=sweep",
       "+test=reenable",

@@ -11,9 +11,10 @@ which the specification settles in its section "Cases from the second review". T
 came to light in the design work and the first runs, and are listed under Later findings.
 
 When the two reviews were written, none of the covering tests had run. Each of their rows names the bench run
-(slice bench ``tb/fmon_slice_tb.sv`` or top bench ``tb/fmon_top_tb.sv``) or the flow run that was planned for
-it. A flow run is recorded in runs/ when it has been made. The later findings name the run that covers them,
-or say that none does.
+(slice bench ``tb/fmon_slice_tb.sv`` or top bench ``tb/fmon_top_tb.sv``) or the flow run that covers it. The
+bench runs now exist and pass in the sign-off bench check of their level, and each row says what its run
+checks. A row that still says planned names a flow run, which is recorded in runs/ when it has been made.
+The later findings name the run that covers them, or say that none does.
 
 First review
 ============
@@ -52,8 +53,13 @@ First review
      - high
      - After every reset each slice clears all 128 sets, all ways at once, and lookups are untracked until the
        clear ends. The ingress discards beats up to the first packet boundary.
-     - planned: slice ``reset`` (reset in mid-packet, no X, no headless packet, no allocation), top
-       ``core_reset``, and the four-state reset simulation of the slice in Icarus
+     - slice ``reset`` (minimum resets in mid-packet and in mid-traffic, after which the rest of the packet
+       is discarded and a SYN looked up during the table clear allocates nothing, every output checked
+       cycle by cycle against the slice model), top ``core_reset`` (core resets in mid-traffic and on an
+       idle link, against the bench's model of each slice), and the four-state reset simulation of the
+       slice in Icarus (``make check-fourstate``), in which no control output is unknown once reset has
+       acted. The benches run in Verilator, which has no X, so only the four-state run shows the X of the
+       failing case
    * - R4
      - A core reset alone, with ``hclk`` running, left a counter read waiting for a snapshot that nothing
        would answer, so ``hreadyout`` stayed low for the whole reset. Afterwards the slices ran on their reset
@@ -62,8 +68,10 @@ First review
      - While the fabric sees the core domain in reset, a counter or timestamp read ends in ERROR within a
        fixed bound and a pending snapshot is abandoned. When the core reset ends, the fabric sends the
        programmed configuration again.
-     - planned: top ``core_reset`` (a counter read during a long core reset returns within the bound, and the
-       slices then follow the programmed configuration)
+     - top ``core_reset``. Counter and timestamp reads during a long core reset end in ERROR, a core reset
+       while a snapshot is pending abandons it, and every access is held to the bound of 16 ``hclk`` cycles
+       from its address phase. After each reset the slices are checked against the programmed
+       configuration, which the fabric sends again
    * - R5
      - The sweep bound was only given as well within the epoch range. At shift 0, interval 4 and a timeout of
        4000 epochs, an idle flow fell into the expiry window on about one pass in five and the rest wrapped
@@ -72,8 +80,10 @@ First review
      - Ages are 8 bits, and the register rule keeps the timeout plus one sweep round plus one epoch at most
        127 epochs. The shift changes only while every slice is disabled, and the re-enable clears the table
        (S1).
-     - planned: top ``sweep`` at the tightest legal setting (shift 7, interval 4, timeout 122), where no valid
-       way older than the timeout survives one round
+     - top ``sweep`` at shift 3, interval 4 and timeout 62, where timeout, round and one epoch add up to
+       the limit of 127 epochs, and at shift 4, interval 2 and timeout 90. A segment sent after a way's
+       latest expiry finds the way freed, a flow kept alive keeps its way, and the expired counters agree
+       with the bench's model. The setting named at review (shift 7, interval 4, timeout 122) is not run
    * - R6
      - With a 19-bit tag an untracked flow hit falsely with probability 8 / 2^19 per lookup and was then
        dropped as out of order, which at minimum size came to thousands of legal packets a second in each
@@ -126,8 +136,9 @@ First review
      - The slice core is sized from the synthesized area times about 1.3 at 53% (about 156 x 78 um), and the
        top die (about 172 x 702 um) is derived from the slice outline. The runs have since replaced the
        factor and both sizes, as *Ailanthus-FMON specification* gives them under Floorplan.
-     - planned: the floorplan check in CI on the placed slice, and the utilization after routing in the
-       slice's sign-off run
+     - The floorplan check in CI passes on the placed slice (slice-trial-7). After routing, sign-off's cell
+       area gives 52.7% and the project's cell-mix script, which counts taps too, 53.3% (slice-route-7), over
+       the 53%. The hold buffers (4,811) came after the core was sized. The miss stands in signoff/pending.
 
 Second review
 =============
@@ -148,8 +159,10 @@ Second review
      - high
      - Every 0-to-1 change of the effective enable starts the 128-cycle table clear, as after a core reset,
        and lookups are untracked until it ends. The clear also makes the epoch-shift rule workable.
-     - planned: top ``reenable`` (disable and re-enable under traffic, after which the live flow is looked up
-       afresh)
+     - top ``reenable``. Flows are tracked, the slices are disabled while segments of those flows pass
+       untracked, and after the re-enable the next segment of each flow is untracked (the table was cleared)
+       until a SYN allocates it again. The same is done one slice at a time while the others keep their
+       flows. The enable changes only on an idle link, so a re-enable in mid-packet is not part of the run
    * - S2
      - A write in the first ``hclk`` cycle after ``hresetn`` rose was acknowledged and lost, because the
        synchronizer still held the slave in reset while the address phase completed with ``hready`` high.
@@ -157,16 +170,20 @@ Second review
      - The address-phase capture is not held in the synchronized reset, since masters drive IDLE while
        ``hresetn`` is low. ``hreadyout`` stays low in a captured access's data phase until the reset ends, and
        the access is then served.
-     - planned: top ``fabric_reset`` (a write in the first cycle after the reset reads back) and
-       ``resets_together``
+     - top ``fabric_reset``. A write to CONTROL and a read of it, queued while ``hresetn`` is low, take the
+       first ``hclk`` cycle after it rises, and the read returns the written value. ``resets_together`` puts
+       no access in that cycle. It checks CONTROL, the configuration and the counters after both
+       resets at their minimum lengths around a write or a counter read in flight
    * - S3
      - Client credits granted soon after reset were lost for good, and the client port never recovered them.
      - high
      - At the top the first permitted credit pulse is in the cycle after the 6th rising ``clk`` edge after
        ``rst_n`` rises (two synchronizer flops, the link register and the slice's re-register). The consumer
        then grants only its free buffers, and grants occupied ones as they drain.
-     - planned: slice ``credit`` (pulses from cycle R count) and top ``core_reset`` (pulses from the cycle
-       after the 6th edge count)
+     - slice ``credit``. Pulses during a reset and in the cycle that ends at E0 are not counted, and pulses
+       from cycle R are, as the copies and ``event_no_credit`` that follow show against the slice model.
+       Top ``core_reset``. One credit per slice is pulsed in the cycle after the 6th rising ``clk`` edge
+       after ``rst_n`` rises, and the copy that it allows is checked against the bench's model
    * - S4
      - The top's IR-drop check had no defined load for the eight slices, so its result said nothing about
        the rails that feed them.
@@ -199,15 +216,25 @@ Later findings
    * - S6
      - A fabric reset arrives while a counter read waits for its snapshot. The reset returns the fabric's
        request toggle to its reset value while the core side still answers the old request, so the first
-       counter or timestamp read after the reset may wait one extra round trip of the snapshot crossing,
-       about 16 to 20 ``hclk`` cycles by estimate, beyond the stated bound of 16. Found by reasoning on the
-       top RTL.
+       counter or timestamp read after the reset may wait for the crossing to level. An estimate by reading
+       the RTL gave 16 to 20 ``hclk`` cycles, beyond the bound of 16. Found by reasoning on the top RTL.
      - low
-     - None yet, open. By the same reasoning the read returns a correct snapshot, and only the bound is
-       exceeded.
-     - Not tested. The formal proof of the snapshot in *Ailanthus-FMON formal verification* holds
-       ``hresetn`` high, so it does not cover the case, and no bench run places a fabric reset inside a
-       snapshot read.
+     - None needed. The run measured one extra cycle (8 against the bound of 16), and the read returns a
+       correct snapshot. The estimate had counted a whole extra round trip.
+     - Top ``fabric_reset_snapshot``, which passes. ``hresetn`` is held low for the minimum 4 ``hclk``
+       cycles from each cycle of a counter read and of a timestamp read, the address phase to the cycle
+       that completes the data phase (offsets 0 to 7, and 8 just after the read), at the four phases of
+       ``hclk`` against ``clk`` and with the first read 0 to 2 cycles after ``hresetn`` rises (432 resets,
+       384 of them inside a read). The first counter read and the first timestamp read after each reset
+       return the bench model's values. The longest took 8 data-phase cycles (``hreadyout`` low for 7),
+       first seen at offset 0 of a counter read, against the bound of 16. An undisturbed read took up to 7.
+       The extra cycle is a wait for the crossing to level again. It comes only when the first read's
+       address phase is the first cycle after ``hresetn`` rises, and at every offset, because the reset
+       returns the request toggle to 0 whether or not a read is in flight, and the toggle stood at 1 before
+       every reset of the run. With the first read one or two cycles later, the old request's round trip
+       has ended within the reset. The simulation gives each synchronizer a fixed delay of two edges, and
+       the formal proof of the snapshot in *Ailanthus-FMON formal verification* still holds ``hresetn``
+       high.
    * - S7
      - The scan enable cannot meet 30% of the period at the top plus 30% at the slice over the 700 um
        stack. Found in run top-trial-3, where it failed by up to 273.7 ps at every slice against the slice's

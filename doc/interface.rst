@@ -555,12 +555,11 @@ high, both included, so an access without wait states has a data phase of one cy
      - up to 2 more than above, after the reset ends
      - as above
 
-Every access completes within 16 ``hclk`` cycles of its address phase, with one open exception. The bound
-holds for a snapshot abandoned by a core reset and for an access captured just after ``hresetn`` rises, and
-it is checked by the ``ahb``, ``core_reset`` and ``fabric_reset`` runs. After a fabric reset in the
-middle of a snapshot read, the first counter or timestamp read may wait one more round trip of the snapshot
-crossing and take about 16 to 20 cycles by estimate (S6 in *Ailanthus-FMON design review*). No run covers
-this case.
+Every access completes within 16 ``hclk`` cycles of its address phase. The bound holds for a snapshot
+abandoned by a core reset, for an access captured just after ``hresetn`` rises, and for the first counter or
+timestamp read after a fabric reset in the middle of a snapshot read, which can wait one more cycle for the
+crossing to level (S6 in *Ailanthus-FMON design review*). It is checked by the ``ahb``, ``core_reset``,
+``fabric_reset`` and ``fabric_reset_snapshot`` runs, and by the bus monitor in every run.
 
 Register map
 ============

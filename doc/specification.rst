@@ -1277,6 +1277,14 @@ specification and *Ailanthus-FMON interface*.
    * - slice
      - ``alias``
      - tuples built to share a set and tag with a tracked flow
+   * - slice
+     - ``aging``
+     - the tightest legal aging (an epoch every 8 cycles, a sweep every 4, timeout 62), flows aged out
+       at the timeout
+   * - slice
+     - ``clear``
+     - the table clear after reset and after each re-enable, its first and last untracked slots, sweeps
+       during a clear
    * - top
      - ``smoke``
      - register access and traffic through every slice
@@ -1296,6 +1304,10 @@ specification and *Ailanthus-FMON interface*.
    * - top
      - ``fabric_reset``
      - fabric reset alone in mid-traffic, with a write in the first ``hclk`` cycle after it
+   * - top
+     - ``fabric_reset_snapshot``
+     - fabric reset at each cycle of a counter or timestamp read, then the first reads checked for value and
+       for the access bound
    * - top
      - ``resets_together``
      - both resets at their minimum lengths, from a random state and in each cycle of a crossing

@@ -140,8 +140,9 @@ module fmon_top_ahb
           2'b10: if (error_first) fail($sformatf("AHB %s: OKAY after an ERROR first cycle", name(data_request)));
           default: if (!error_first) fail($sformatf("AHB %s: ERROR without its first cycle", name(data_request)));
         endcase
-        if (data_cycles > 16 && !hreadyout)
-          fail($sformatf("AHB %s: no response within 16 cycles", name(data_request)));
+        if (data_cycles >= ACCESS_BOUND && !hreadyout)
+          fail($sformatf("AHB %s: no response within %0d cycles of the address phase", name(data_request),
+                         ACCESS_BOUND));
       end
       if (!hreadyout && hresp)
         error_first = 1;

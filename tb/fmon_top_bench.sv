@@ -32,6 +32,9 @@ package fmon_top_bench;
   localparam bit [11:0] REG_TIMESTAMP_HI = 12'h01C;
   localparam bit [31:0] ID_VALUE = 32'h464D4F4E;
 
+  // every access completes within this many hclk cycles of its address phase
+  localparam int ACCESS_BOUND = 16;
+
   function automatic bit [11:0] counter_address(int slice, int event_index, bit high);
     return 12'h100 + 12'(slice * 128) + 12'(event_index * 8) + (high ? 12'h004 : 12'h000);
   endfunction

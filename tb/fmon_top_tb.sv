@@ -439,10 +439,15 @@ module fmon_top_tb;
   task automatic read_counter(int k, int e, output longint value, input bit exact = 0);
     result_t low_word;
     result_t high_word;
-    longint low;
-    longint high;
     u_ahb.read_full(counter_address(k, e, 0), low_word, EXPECT_WAIT);
     u_ahb.read_full(counter_address(k, e, 1), high_word, EXPECT_ZERO);
+    judge_counter(k, e, low_word, high_word, value, exact);
+  endtask
+
+  task automatic judge_counter(int k, int e, result_t low_word, result_t high_word, output longint value,
+                               input bit exact = 0);
+    longint low;
+    longint high;
     value = {24'h0, high_word.rdata[7:0], low_word.rdata};
     if (high_word.rdata[31:8] != 0)
       fail($sformatf("COUNTER_HI(%0d, %s) reads 0x%08h", k, event_names[e], high_word.rdata));
@@ -463,16 +468,20 @@ module fmon_top_tb;
   task automatic read_timestamp(output longint value);
     result_t low_word;
     result_t high_word;
-    longint low;
-    longint high;
     u_ahb.read_full(REG_TIMESTAMP_LO, low_word, EXPECT_WAIT);
     u_ahb.read_full(REG_TIMESTAMP_HI, high_word, EXPECT_ZERO);
+    judge_timestamp(low_word, high_word, value);
+  endtask
+
+  function automatic void judge_timestamp(result_t low_word, result_t high_word, output longint value);
+    longint low;
+    longint high;
     value = {high_word.rdata, low_word.rdata};
     low = low_word.address_clk - rules.origin - 8;
     high = low_word.done_clk - rules.origin;
     if (value < low || value > high)
       fail($sformatf("timestamp reads %0d, expected %0d..%0d", value, low, high));
-  endtask
+  endfunction
 
   // traffic helpers
   flow_t flows[SLICES][$];
@@ -585,7 +594,7 @@ module fmon_top_tb;
     clocks(10);
     for (int k = 0; k < SLICES; k++)
       models[k].checking = 1;
-    hclocks(3);
+    hclocks(5);
     ahb_checking = 1;
     clocks(12);
     #(0.3);
@@ -1272,6 +1281,139 @@ module fmon_top_tb;
     read_counter(1, EV_IN_ORDER, value);
   endtask
 
+  // a fabric reset in each cycle of a snapshot read, then the first counter and timestamp reads after it
+  task automatic run_fabric_reset_snapshot();
+    result_t result;
+    result_t after[4];
+    request_t first;
+    bit [11:0] words[4];
+    int ids[4];
+    int id;
+    int span = 0;
+    int resets = 0;
+    int hits = 0;
+    int worst[2] = '{0, 0};
+    string worst_at[2] = '{"none", "none"};
+    string kinds[2] = '{"counter", "timestamp"};
+    longint value;
+    start();
+
+    // fixed counts, a different one in every slice
+    for (int k = 0; k < SLICES; k++) begin
+      int f = add_flow(k);
+      for (int i = 0; i < 3 + 2 * k; i++)
+        if (i % 3 == 2)
+          other(k, i % 2, 64 + 16 * i);
+        else
+          segment(k, f, 0, 20 + i);
+    end
+    wait_quiet();
+
+    // undisturbed snapshot reads
+    for (int i = 0; i < 8; i++) begin
+      u_ahb.read_full(i % 2 ? REG_TIMESTAMP_LO : counter_address(i, EV_PACKET, 0), result, EXPECT_WAIT);
+      if (result.cycles > span)
+        span = result.cycles;
+      hclocks(1 + i % 3);
+    end
+    $display("undisturbed snapshot reads take up to %0d data-phase cycles", span);
+
+    // Step 0 interrupts a counter read and step 1 a timestamp read, and order picks the kind that is read
+    // first afterwards. Each offset is tried at the four phases of hclk against clk and with the first read
+    // 0 to 2 cycles after hresetn rises.
+    for (int step = 0; step < 2; step++)
+      for (int order = 0; order < 2; order++) begin
+        bit last_inside = 1;
+        for (int offset = 0; offset <= span || last_inside; offset++) begin
+          last_inside = 0;
+          if (offset > 24) begin
+            fail($sformatf("bench: a %s read is still open %0d cycles after its address phase", kinds[step], offset));
+            break;
+          end
+          for (int trial = 0; trial < 12; trial++) begin
+            int phase = trial % 4;
+            int delay = trial / 4;
+            int k = (offset + trial + order + step) % SLICES;
+            int j = (k + 3) % SLICES;
+            bit [11:0] address = step ? REG_TIMESTAMP_LO : counter_address(k, EV_PACKET, 0);
+            string where = $sformatf("offset %0d of a %s read, phase %0d, delay %0d", offset, kinds[step], phase, delay);
+            string late = "";
+            if (order == 0) begin
+              words[0] = counter_address(j, EV_PACKET, 0);
+              words[1] = counter_address(j, EV_PACKET, 1);
+              words[2] = REG_TIMESTAMP_LO;
+              words[3] = REG_TIMESTAMP_HI;
+            end else begin
+              words[0] = REG_TIMESTAMP_LO;
+              words[1] = REG_TIMESTAMP_HI;
+              words[2] = counter_address(j, EV_PACKET, 0);
+              words[3] = counter_address(j, EV_PACKET, 1);
+            end
+
+            // hresetn falls inside cycle offset, counted from the address phase
+            u_ahb.drain();
+            hclocks(2);
+            while ((u_ahb.hclk_cycle + 1) % 4 != phase)
+              hclocks(1);
+            id = u_ahb.issue(transfer(0, address, 0, EXPECT_ANY));
+            @(negedge hclk);
+            while (!(hsel && htrans[1] && haddr == address))
+              @(negedge hclk);
+            repeat (offset)
+              @(negedge hclk);
+            #(0.3);
+            fabric_reset_begin();
+            first = transfer(0, words[0], 0, EXPECT_OKAY);
+            first.idle_before = delay;
+            ids[0] = u_ahb.issue(first);
+            for (int i = 1; i < 4; i++)
+              ids[i] = u_ahb.issue(transfer(0, words[i], 0, i % 2 ? EXPECT_ZERO : EXPECT_OKAY));
+            #(4 * hclk_period_ns);
+            hresetn = 1;
+            resets++;
+
+            u_ahb.await(id, result);
+            if (result.abandoned) begin
+              hits++;
+              last_inside = 1;
+            end else if (result.cycles >= offset) begin
+              fail($sformatf("bench: the reset at %s missed a read of %0d cycles", where, result.cycles));
+            end else begin
+              late = " (after the read)";
+            end
+            foreach (ids[i])
+              u_ahb.await(ids[i], after[i]);
+
+            // the first read of each kind after the reset
+            for (int i = 0; i < 4; i += 2) begin
+              int kind = (i / 2) ^ order;
+              if (after[i].cycles > worst[kind]) begin
+                worst[kind] = after[i].cycles;
+                worst_at[kind] = where;
+              end
+              if (after[i].cycles > ACCESS_BOUND)
+                fail($sformatf("first %s read after a fabric reset at %s: hreadyout low for %0d cycles, done %0d cycles after its address phase, bound %0d",
+                               kinds[kind], where, after[i].cycles - 1, after[i].cycles, ACCESS_BOUND));
+            end
+            $display("reset at %s%s: first %s read %0d cycles, then %s read %0d cycles", where, late, kinds[order],
+                     after[0].cycles, kinds[1 - order], after[2].cycles);
+            if (order == 0) begin
+              judge_counter(j, EV_PACKET, after[0], after[1], value, 1);
+              judge_timestamp(after[2], after[3], value);
+            end else begin
+              judge_timestamp(after[0], after[1], value);
+              judge_counter(j, EV_PACKET, after[2], after[3], value, 1);
+            end
+            settle();
+          end
+        end
+      end
+    if (hits == 0)
+      fail("bench: no fabric reset fell inside a snapshot read");
+    $display("%0d fabric resets, %0d inside a snapshot read; the first counter read after one took up to %0d data-phase cycles (%s), the first timestamp read up to %0d (%s); bound %0d",
+             resets, hits, worst[0], worst_at[0], worst[1], worst_at[1], ACCESS_BOUND);
+  endtask
+
   task automatic run_resets_together();
     result_t result;
     longint value;
@@ -1872,6 +2014,7 @@ module fmon_top_tb;
       "counters": run_counters();
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
+      "fabric_reset_snapshot": run_fabric_reset_snapshot();
       "resets_together": run_resets_together();
       "sweep": run_sweep();
       "reenable": run_reenable();
