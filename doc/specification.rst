@@ -1317,3 +1317,12 @@ specification and *Ailanthus-FMON interface*.
    * - top
      - ``reenable``
      - disable and re-enable under traffic, no stale entry survives
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 7c4c45a, which holds rtl/ and the SRAM model in tb/models as they were
+routed and signed off. The first full pass of both levels called for no change to them: the slice
+passed sign-off on that RTL, and the one open review finding that could have needed a change (S6) was
+measured within its bound. A later change to rtl/ needs a reason from a report, a review or a failing
+test, and is listed in this section with that reason and its commit.
