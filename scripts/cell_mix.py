@@ -4,6 +4,9 @@ import sys
 
 import odb
 
+# openroad -python exits without flushing a block-buffered stdout
+sys.stdout.reconfigure(line_buffering=True)
+
 SLVT_LIMIT = 35.0
 UTILIZATION_LIMIT = 53.0
 

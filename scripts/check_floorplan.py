@@ -4,6 +4,9 @@ import sys
 
 import odb
 
+# openroad -python exits without flushing a block-buffered stdout
+sys.stdout.reconfigure(line_buffering=True)
+
 # placement bound
 # The core is sized for 53% after routing. The tree (about 250 buffers of 0.1 um2), the SRAM hold buffers
 # (640 inputs with about five BUFx2 of 0.0875 um2 each, 280 um2) and hold buffers on the scan chains
