@@ -125,7 +125,7 @@ top-global-place: $(TOP_FLOW)/3_1_global_place.odb
 top-place: $(TOP_FLOW)/3_2_detail_place.odb
 
 # clock trees of both clocks, with setup and hold repair in func mode and hold repair in shift mode
-.PHONY: top-cts top-global-route top-route top-final
+.PHONY: top-cts top-global-route top-route top-eco top-final
 $(TOP_FLOW)/4_cts.inputs: $(TOP_FLOW)/3_2_detail_place.odb flow/fmon_top/cts.tcl flow/fmon_top/clock_report.tcl \
     flow/fmon_top/clock_balance.tcl flow/fmon_top/shift_hold.tcl $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
 	$(top_inputs_hash)
@@ -150,19 +150,27 @@ $(TOP_FLOW)/5_2_detail_route.inputs: $(TOP_FLOW)/5_1_global_route.odb flow/fmon_
 $(TOP_FLOW)/5_2_detail_route.odb: $(TOP_FLOW)/5_2_detail_route.inputs
 	$(call top_session,flow/fmon_top/detail_route.tcl,5_2_detail_route)
 
+# The chains set again on the extracted routes, hold and setup repaired, the touched nets routed
+# again. Not yet part of the chain to GDS: its detailed route did not converge (top-route-2).
+$(TOP_FLOW)/5_3_eco.inputs: $(TOP_FLOW)/5_2_detail_route.odb flow/fmon_top/eco.tcl flow/fmon_top/clock_report.tcl \
+    flow/fmon_top/clock_balance.tcl $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
+	$(top_inputs_hash)
+
+$(TOP_FLOW)/5_3_eco.odb: $(TOP_FLOW)/5_3_eco.inputs
+	$(call top_session,flow/fmon_top/eco.tcl,5_3_eco)
+
 top-global-route: $(TOP_FLOW)/5_1_global_route.odb
 top-route: $(TOP_FLOW)/5_2_detail_route.odb
+top-eco: $(TOP_FLOW)/5_3_eco.odb
 
-# parasitics, hold by cell flavour in each mode, the final database, DEF and netlist, then the reports of both modes with extracted parasitics
-$(TOP_FLOW)/6_final.inputs: $(TOP_FLOW)/5_2_detail_route.odb flow/fmon_top/finish.tcl flow/fmon_top/hold_swap.tcl flow/fmon_top/final_report.tcl \
+# final database, DEF, netlist and parasitics, then the reports of both modes with extracted parasitics
+$(TOP_FLOW)/6_final.inputs: $(TOP_FLOW)/5_2_detail_route.odb flow/fmon_top/finish.tcl flow/fmon_top/final_report.tcl \
     flow/fmon_top/figures.tcl flow/fmon_top/clock_report.tcl flow/fmon_top/tracks.tcl flow/fmon_top/image.py \
     $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
 	$(top_inputs_hash)
 
 $(TOP_FLOW)/6_final.odb: $(TOP_FLOW)/6_final.inputs
 	$(call top_session,flow/fmon_top/finish.tcl,6_1_finish)
-	$(call top_session,flow/fmon_top/hold_swap.tcl,6_1_hold_swap_func,SWAP_MODE=func)
-	$(call top_session,flow/fmon_top/hold_swap.tcl,6_1_hold_swap_shift,SWAP_MODE=shift)
 	$(call top_session,flow/fmon_top/final_report.tcl,6_2_report_func,REPORT_MODE=func)
 	$(call top_session,flow/fmon_top/final_report.tcl,6_2_report_shift,REPORT_MODE=shift)
 

@@ -52,20 +52,10 @@ trim_chains fast
 repair_timing -hold -hold_margin 5
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
-# only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[lindex [dict get $before_cells $name] 1] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
+# Every cell may move. With the others locked, the new chain buffers, which stand in the narrow channels
+# beside their slice, found no room (DPL-0033, 78 overlaps). Cells that move have their nets routed again.
 join_groups
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_legal "placement after the ECO"
 
 # the wires of every net whose pins changed or moved are routed again

@@ -2,9 +2,18 @@ source [file dirname [info script]]/setup.tcl
 read_db $flow_out/5_2_detail_route.odb
 global_connect
 
-# the database is written before extraction, which drops the router's patches; the hold steps after
-# this one write the final views
-write_db $flow_out/6_final.new.odb
+# final views, written before extraction, which drops the router's patches
+write_db $flow_out/6_final.odb
+write_def $flow_out/6_final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $flow_out/6_final.v
 
 # one set of extraction rules, read for both corners
 define_process_corner -ext_model_index 0 X
