@@ -368,7 +368,64 @@ Every fault failed with its line, and the target passed.
 Final files
 -----------
 
-No run has been made on the top's final files yet. On 26 December 2026 at 02:58 the top's route was still
-in progress, and ``make check-flat`` stopped at once with ``FAIL: missing input`` for the top netlist and
-SPEF. ``make check-flat`` and ``make check-flat-fault`` on the final files of both levels are still to be
-run and recorded here.
+Run flat-1, on 26 December 2026 at 04:49, read the final files of slice-route-7 and top-route-2 in
+``build/checks/flat``. The check fails with nine problems:
+
+.. list-table:: flat-1, flat hierarchy (ps)
+   :header-rows: 1
+   :widths: 12 12 19 19 19 19
+
+   * - mode
+     - corner
+     - setup WNS
+     - hold WNS
+     - hold TNS
+     - hold failing endpoints
+   * - func
+     - SS
+     - +63.1
+     - -44.4
+     - -453.3
+     - 29
+   * - func
+     - TT
+     - +216.1
+     - -47.8
+     - -3,989.4
+     - 385
+   * - func
+     - FF
+     - +293.5
+     - -54.0
+     - -13,946.3
+     - 985
+   * - shift
+     - SS
+     - +6,229.6
+     - -44.4
+     - -447.1
+     - 27
+   * - shift
+     - TT
+     - +6,454.1
+     - -47.8
+     - -1,109.2
+     - 78
+   * - shift
+     - FF
+     - +6,559.0
+     - -54.0
+     - -2,803.5
+     - 141
+
+The worst hold paths run from the link registers to the counters (``u_link5/event_pulse[6]`` to
+``u_counters5.event_q[6]``, -54.0 ps at FF), the same paths and figures as the top's own extracted report.
+Of the 985 failing endpoints at FF, 849 are ingress registers of slices 2, 6 and 7, which are clocked
+late, and 58 are the counters' event and expiry registers.
+The port registers of ``u_slice2`` lie 90.2 ps after the mean of all registers at SS and 66.8 ps at FF, and
+those of ``u_slice3`` 56.6 ps before it at SS, beyond the 55.6 ps window. Both misses come from the top's
+clock chains, which moved when they were routed (*fmon_top routing runs*, route 2). Inside each slice the
+port registers lie within 28.8 ps of each other, as in the slice alone.
+
+``make check-flat-fault`` has not been run on the final files; its runs above used the slice's final files
+with the stand-in top.

@@ -354,3 +354,28 @@ Run checks-1, on 25 December 2026.
 These are placed databases. The utilization grows with the clock tree, the hold buffers and the repair
 after placement, so the slice's figure must be read again on the routed database. On the routed slice of
 slice-route-7 the flow's final report gives 53.3%, over the limit, and the miss stands in signoff/pending.
+
+Final databases
+===============
+
+Run checks-2, on 26 December 2026, read the final databases of slice-route-7 and top-route-2
+(``CHECKS_SLICE_DB=build/flow/fmon_slice/6_final.odb``, ``CHECKS_TOP_DB=build/flow/fmon_top/6_final.odb``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - result
+   * - ``check-scan-slice``
+     - PASS, 8 chains shift 64 bits through 4,758 flops
+   * - ``check-scan-top``
+     - PASS, 11 chains shift 64 bits through 44,099 flops, the slices' netlists inside
+   * - ``check-cellmix-slice``
+     - FAIL, utilization 53.3% (limit 53.0%); SLVT 12.2% of 26,346 cells
+   * - ``check-cellmix-top``
+     - PASS, 18.8% of the core outside the slices; SLVT 8.2% of the top's 32,039 cells and 11.7% of all
+       242,807 cells with the slices
+
+The four-state runs read the RTL and ran in CI on the frozen RTL. The fault targets ran in CI on the
+placed slice and were not run again on these databases.

@@ -67,7 +67,65 @@ the top from its power grid.
 Route 2
 -------
 
-@ROUTE2@
+Route 2 (top-route-2, 2026-12-26) reran the top from its power grid with the two-cut stacks. Global
+routing used 10.8% of the tracks (M2 21.7%, M3 9.4%, where route 1 had 10.4%) with no overflow, and
+detailed routing converged in 36 minutes with no marker (8,812, 1,002, 602, 8, 0 markers after the
+passes). The stacks cleared every marker of route 1.
+
+Its timing, with extracted parasitics, misses hold by 54.0 ps at FF:
+
+::
+
+   FIGURE func clk setup slow: worst 26.6 ps, total 0.0 ps, 0 of 18911 endpoints failing
+   FIGURE func clk hold fast: worst -54.0 ps, total -3683.8 ps, 617 of 18911 endpoints failing
+   FIGURE func clk hold slow: worst -44.4 ps, total -447.1 ps, 27 of 18911 endpoints failing
+   FIGURE func hclk hold fast: worst 7.8 ps, total 0.0 ps, 0 of 453 endpoints failing
+
+The misses are where the clock branches no longer meet. The chains were balanced in five rounds on
+the global routes, but the stage then repaired timing and routed every net again from scratch, and the
+new routes of the chains' hops changed their delays. At the end of global routing slice 2's flops were
+77.0 ps after the mean of the top's registers and slice 3's 31.8 ps before it, and after detailed
+routing and extraction the slices lay from 84.2 ps before to 33.7 ps after the mean at SS:
+
+.. list-table:: Clock at the slices' flops, SS, from the mean of the top's registers
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - point
+     - slice 0
+     - slice 2
+     - slice 3
+     - slice 7
+   * - after the chain balance (4_1_cts)
+     - -2.4 ps
+     - +2.5 ps
+     - -3.2 ps
+     - -9.0 ps
+   * - end of global route
+     - -17.0 ps
+     - +77.0 ps
+     - -31.8 ps
+     - -10.1 ps
+   * - extracted (6_final)
+     - -75.0 ps
+     - +33.7 ps
+     - -84.2 ps
+     - -34.3 ps
+
+Of the 617 failing endpoints at FF, 525 are slice 3's egress and client outputs, whose registers are
+clocked 67.6 ps early, and the rest are the event and expiry paths from the link registers into the
+counters. Setup keeps +26.6 ps.
+
+An ECO stage (``make top-eco``) sets the chains' small buffers again on the extracted routes, repairs
+hold and routes the touched nets. Its first run moved 2,366 nets and added 123 hold buffers, but the
+detailed route started from 486,274 markers and stood at 604,876 at 60% of its first pass, so it was
+stopped. The cells it moved were legalized with every other cell free to move, since with the others
+locked the new chain buffers found no room in the channels (DPL-0033, 78 overlaps). Route 2 without
+the ECO is the database that went to GDS and to the sign-off run.
+
+The next run balances the chains on the final global routes and keeps those routes, and the ECO's
+routing is to be found out on a smaller set of nets. A first version of hold by cell flavour for the
+top crashed in OpenSTA (signal 11 in ``sta::Properties::getProperty``) and was taken out of the flow.
 
 Runs
 ----
@@ -88,6 +146,6 @@ Runs
      - 28 router markers beside supply stacks, stopped
    * - top-route-2
      - supply stacks two cuts wide
-     - @SETUP2@
-     - @HOLD2@
-     - @OUTCOME2@
+     - +26.6 ps
+     - -54.0 ps
+     - routed clean, GDS; hold misses from the chains, ECO route stopped
