@@ -192,7 +192,8 @@ Second review
        at 2.5 mW each included, over its M6 supply pins. The sign-off command does this by default for a
        hardened block, and an analysis without the load fails. The 1.0% and 2.0% shares then add to the 3%
        limit.
-     - planned: the ir check of the top's sign-off run, after the slice's run has passed
+     - The ir check of the top's run fmon_top loads each slice with the 79.95 mW of its own run (signed
+       off), and fails: VDD 2.31% and VSS 3.72% at slice 7, against 2.0%. Open, in signoff/pending.
    * - S5
      - A complete first packet was discarded when the reset ended on an idle link, because the discard
        waited for a ``tlast``.

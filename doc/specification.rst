@@ -1326,3 +1326,9 @@ routed and signed off. The first full pass of both levels called for no change t
 passed sign-off on that RTL, and the one open review finding that could have needed a change (S6) was
 measured within its bound. A later change to rtl/ needs a reason from a report, a review or a failing
 test, and is listed in this section with that reason and its commit.
+
+One such change is open. The top's gate simulation, which runs the slices as RTL from a random start
+state, fails at the first clock edge on an assertion of the flow table (``rtl/fmon_flow_table.sv``, the
+check that no lookup arrives while the compare stage is busy). The assertion is guarded only by the
+slice's reset register, which starts random too. The guard needs a register that is set by the first
+reset. The change touches only the assertions, and it is listed in signoff/pending until it is made.
