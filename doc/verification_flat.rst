@@ -427,5 +427,12 @@ those of ``u_slice3`` 56.6 ps before it at SS, beyond the 55.6 ps window. Both m
 clock chains, which moved when they were routed (*fmon_top routing runs*, route 2). Inside each slice the
 port registers lie within 28.8 ps of each other, as in the slice alone.
 
-``make check-flat-fault`` has not been run on the final files; its runs above used the slice's final files
-with the stand-in top.
+Run flat-fault-1, the same day at 05:45, ran ``make check-flat-fault`` on the same final files, and the
+target passed: every fault failed with its own line. With the longest hold-buffer chain bypassed the
+chain's loads joined the hold violators (1,001 failing endpoints at FF against 985). With the
+``ingress_tvalid`` net loaded four times, setup fell to -125.2 ps at SS. With the clock root of
+``u_slice6`` loaded twenty times, a port register of ``u_slice6`` lay 81.4 ps from the mean. The cell of no
+library failed the link in the flat and the slice sessions, the missing SPEF stopped the run before any
+session, and the SPEF cut in half left 12,660 drivers of ``u_slice5`` unannotated. Because the final files
+already fail hold and the window, the hold and clock faults are judged by their own endpoints and
+instance, not by the verdict alone.
