@@ -393,9 +393,15 @@ module fmon_flow_table
     end
   end
 
-  // checks
+  // checks, from the first reset on
+  // Before the first reset every register holds what it powered up with, so the checks are armed by the
+  // first clock edge that sees reset. The flag drives only the checks, so synthesis removes it.
+  logic checks_armed = 1'b0;
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+    if (!reset && checks_armed) begin
       assert (!(lookup_valid && (slot_lookup_q || slot_blocked_q)));
       assert (!(sweep_valid && sweep_pending_q));
       assert (!slot_lookup_q || ((way_hit & (way_hit - 1'b1)) == '0));

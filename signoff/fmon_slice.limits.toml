@@ -31,3 +31,7 @@ min = 230.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 10
+
+[[goal]]
+figure = "die_area_um2"
+max = 12500.0

@@ -73,3 +73,7 @@ min = 230.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 10
+
+[[goal]]
+figure = "die_area_um2"
+max = 135000.0
