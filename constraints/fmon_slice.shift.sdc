@@ -8,8 +8,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# shift holds the scan enable high, so every scan flop takes SI and every clock gate is open
-set_case_analysis 1 [get_ports scan_enable]
+# The scan enable is timed here as a port under the shift budget, like every other input: it rises
+# before the first shift edge and falls after the last, and its tree must reach every scan flop and
+# clock gate within the shift clock. With it left free, each flop's functional input is timed too,
+# at the shift period.
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -9,8 +9,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# shift holds the scan enable high, so every scan flop takes SI
-set_case_analysis 1 [get_ports scan_enable]
+# The scan enable is timed here as a port under the shift budget, like every other input: it rises
+# before the first shift edge and falls after the last, and its tree must reach every scan flop and
+# clock gate within the shift clock. With it left free, each flop's functional input is timed too,
+# at the shift period.
 
 # The clocks stay asynchronous in shift, and no chain mixes them. The functional crossings keep the
 # bound of the capturing clock's period, without clock latency, and have no hold check.

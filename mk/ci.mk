@@ -1,7 +1,7 @@
 # landing checks
 CI_FUNCTION := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-function-slice ci-function-top ci-flow ci-early ci-floorplan ci-checks
+.PHONY: ci ci-function-slice ci-function-top ci-flow ci-early ci-floorplan ci-checks ci-layout
 
 ci-function-slice:
 	signoff run signoff/fmon_slice.toml --only $(CI_FUNCTION) -j 4 --out build/signoff/ci_fmon_slice_function
@@ -30,8 +30,11 @@ ci-checks: ci-flow
 	$(MAKE) check-scan-slice check-scan-fault
 	$(MAKE) check-cellmix-slice check-cellmix-fault
 
-ci:
-	$(MAKE) -j 2 --output-sync=target ci-function-slice ci-function-top
+# the function checks and the layout checks run side by side, as the top's mutants take the longest
+ci-layout:
 	$(MAKE) ci-early
 	$(MAKE) ci-floorplan
 	$(MAKE) ci-checks
+
+ci:
+	$(MAKE) -j 3 --output-sync=target ci-function-slice ci-function-top ci-layout

@@ -158,7 +158,7 @@ slice-cts: $(SLICE_FLOW)/4_cts.odb
 
 # routing; global routing stops on overflow and detailed routing on any violation
 $(SLICE_FLOW)/5_1_global_route.inputs: $(SLICE_FLOW)/4_cts.odb flow/fmon_slice/global_route.tcl flow/fmon_slice/global_repair.tcl \
-    flow/fmon_slice/clocked.tcl $(SLICE_COMMON) FORCE
+    flow/fmon_slice/restitch.tcl flow/fmon_slice/clocked.tcl $(SLICE_COMMON) FORCE
 	$(inputs_hash)
 
 # the repair reads the balanced tree in a session of its own, so that the port budgets follow it

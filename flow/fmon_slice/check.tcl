@@ -13,13 +13,8 @@ load_stage $database $mode $sdc
 set block [ord::get_db_block]
 set failures {}
 
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, which would leave every gated
-# register unclocked in shift mode. This session holds the scan flops' SE instead, as sign-off times
-# shift.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_enable]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
-}
+# Shift mode leaves the scan enable free, so its tree to every SE pin is among the endpoints checked
+# here, and the clock passes the clock gates as in func mode.
 
 # every endpoint constrained, every input and output delayed, every register clocked, no loop
 utl::teeStringBegin

@@ -27,6 +27,61 @@ set_dont_use $dont_use
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+# clock gates far from their drivers
+# A clock gate whose driver stands far from it gets a copy of that driver beside it, on the same
+# input net. The tree builder hung the ingress gate, 95 um west, and two egress gates, 52 um east, on
+# one leaf buffer in the middle, so the ingress registers came out 51 ps late at SS and their input
+# hold 100 ps short.
+proc split_far_gates {limit} {
+  global block
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    lassign [center $inst] x y
+    lassign [center $driver] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < $limit} continue
+    set name "clkbuf_gate_$split"
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block "${name}_net"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    $clock_pin disconnect
+    $clock_pin connect $copy_net
+    set box [$inst getBBox]
+    $copy setLocation [$box xMin] [$box yMin]
+    $copy setPlacementStatus PLACED
+    incr split
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      [$driver findITerm A] disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+  return $split
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+puts "clock gates given a driver of their own: [split_far_gates 20000]"
+
 # way memory clocks
 # Each memory gets a buffer of its own beside its clock pins, fed from the net that feeds the nearest
 # leaf of the ungated tree, so the memory sees the flops' edge. Its two pins load 50 fF, which would

@@ -208,9 +208,33 @@ proc delay_early_branches {round} {
     lassign [center $node] x y
     $delay setLocation $x $y
     $delay setPlacementStatus PLACED
+    lappend ::inserted_delays [list $name $net]
     incr index
   }
   return [list $index [dict get $means slow] [dict get $means fast]]
+}
+
+# takes out the delay buffers of the last round
+proc undo_delays {} {
+  global block
+  foreach item $::inserted_delays {
+    lassign $item name net
+    set delay [$block findInst $name]
+    set delayed [[$delay findITerm Y] getNet]
+    foreach iterm [$delayed getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $delay} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delayed
+  }
+  set ::inserted_delays {}
+}
+
+proc widest {window} {
+  return [expr {max([dict get $window slow], [dict get $window fast])}]
 }
 
 proc port_window {} {
@@ -236,17 +260,45 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# Each delay raises the mean, so a branch that could not take one falls further behind it. A round
+# that widens the window is taken out again, and the balance ends there.
+set window [port_window]
 for {set round 0} {$round < 20} {incr round} {
+  set ::inserted_delays {}
   global_route -start_incremental
   lassign [delay_early_branches $round] inserted slow_mean fast_mean
   puts [format "balance round %d: %d delay buffers, mean %.1f ps slow, %.1f ps fast" $round $inserted \
     [expr {$slow_mean * 1e12}] [expr {$fast_mean * 1e12}]]
   global_connect
   detailed_placement
-  global_route -end_incremental
+  if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion_balance_$round.rpt} message]} {
+    puts "balance round $round: $message"
+    if {[file exists $reports/congestion_balance_$round.rpt]} {
+      puts [exec head -c 3000 $reports/congestion_balance_$round.rpt]
+    }
+    error $message
+  }
   estimate_parasitics -global_routing
   if {$inserted == 0} break
+  set balanced [port_window]
+  if {[widest $balanced] > [widest $window]} {
+    puts "balance round $round widens the window to $balanced ps, so its delays come out"
+    global_route -start_incremental
+    undo_delays
+    global_connect
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    break
+  }
+  set window $balanced
 }
 puts "clock after balance: within [port_window] ps of the mean"
+
+# scan chains leaf by leaf on the balanced tree, so that hold repair meets few hops across leaves
+global_route -start_incremental
+source [file dirname [info script]]/restitch.tcl
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 write_db $flow_out/5_1_global_route.balanced.odb
