@@ -514,6 +514,49 @@ after it is at the slice pins, through the link register and the counter's own r
 whose address phase comes 16 or more ``clk`` cycles after the last event includes every event. Counters are
 40 bits, wrapping, and 0 after a core reset.
 
+Revisions
+=========
+
+The ports, registers and counters are the same in the base revision and the retransmission revision. The
+revisions differ only at the egress port, for a behind segment (``event_behind``). The table gives what is
+seen for one behind segment.
+
+.. list-table:: Behind segment
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - pins or register
+     - base revision
+     - retransmission revision
+   * - ``egress_tvalid``, ``egress_tlast``
+     - low on every beat, as for a drop
+     - ``egress_tvalid`` high for every beat 10 cycles after it arrived, with ``egress_tlast`` on the last
+   * - ``egress_tdata``, ``egress_tkeep``
+     - the beats 10 cycles later, as for every beat
+     - the same
+   * - ``egress_tuser``
+     - low
+     - high on the last beat when the checksum is bad
+   * - ``client_tvalid``, ``client_tlast``, ``client_tuser``
+     - low
+     - low
+   * - credit count
+     - unchanged
+     - unchanged
+   * - events in cycle 8
+     - ``event_packet`` and ``event_behind``
+     - the same
+   * - ``event_bad_checksum``
+     - in cycle 10 of the last beat when the checksum is bad
+     - the same
+   * - counters of the slice
+     - 0 and 5 add one, and 11 for a bad checksum
+     - the same
+
+In either revision a behind segment never raises ``event_no_credit``, and it leaves its way unchanged, so a
+later segment of the flow gets the result that it would get without it. A distance (seq - expected) mod 2^32 of exactly 2^31 is behind. A segment with SYN
+is a SYN in both revisions, whatever its sequence number.
+
 Register access
 ===============
 
@@ -761,6 +804,13 @@ Where requests meet
        lowest-numbered that no way is strictly before), with ``event_evict``
    * - SYN with FIN or RST in one segment
      - SYN wins, and the segment allocates
+   * - SYN behind the expected number of its hit way
+     - SYN wins in both revisions. The segment re-allocates the way, is forwarded, is copied under the usual
+       client and credit rules, and raises ``event_syn``.
+   * - a segment two cycles after an in-order segment of its flow
+     - compared against the expected number that the earlier segment wrote, through the bypass, so a repeat
+       of a segment with a payload is behind (dropped in the base revision, forwarded without a copy in the
+       retransmission revision)
    * - a credit pulse and a copy in one update
      - The count is unchanged, and the copy still needs a count above 0 before it. Streams gives the cycles.
    * - two copies in a row with one credit

@@ -442,6 +442,8 @@ begin
   cover result = result_syn & was_tracked "SYN on a tracked flow";
   cover TCP_ENDPOINTS | evicted "SYN evicts another flow";
   cover TCP_ENDPOINTS | (result = result_behind & distance = SEQ_HALF) "behind by half the sequence range";
+  cover result = result_behind & (s.fin | s.rst) "behind with FIN or RST";
+  cover result = result_syn & was_tracked & distance >= SEQ_HALF "SYN behind the expected number";
 
   if result = result_behind then
     assert forward = LATE_CHANGE & !copy "behind segment not handled as the revision requires";
