@@ -44,6 +44,11 @@ proc read_constraints {mode} {
   if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $log found]} {
     error "constraints/fmon_top.$mode.sdc: $found"
   }
+  # every timing session of the flow runs with common-path pessimism removal, OpenSTA's default
+  if {![sta::crpr_enabled]} {
+    error "common path pessimism removal is off"
+  }
+  puts "common path pessimism removal on, [sta::crpr_mode]"
 }
 
 proc load_stage {odb {mode func}} {
