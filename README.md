@@ -77,6 +77,7 @@ with Z3, KLayout, Python 3, and for `make model` rumur (Debian package).
 | `make formal` | the proof of the counter snapshot |
 | `make slice-final`, `make top-final` | the flow of each level to GDS (`slice-place`, `top-place` stop at detailed placement) |
 | `make check-flat` | flat timing of both levels' final netlists and parasitics, and clock insertion at port registers |
+| `make handoff` | the views and reports for the chip team, one set a revision in build/handoff/base and build/handoff/retransmission, each with a manifest |
 
 Build output goes to `build/`. Runs are recorded in runs/ (runs.csv and one record per run that decided
 something).
