@@ -61,9 +61,42 @@ foreach net [$block getNets] {
 }
 report_design_area
 
+# A marker against a keep-out alone is no marker in the layout, since the keep-outs are gone. Such
+# markers are listed and left to the layout's DRC, and any other stops the flow.
 set drc [open $reports/route_drc.rpt]
-set violations [regexp -all {violation type} [read $drc]]
+set text [read $drc]
 close $drc
+set markers [regexp -all -inline {violation type:[^\n]*\n[^\n]*srcs:[^\n]*\n[^\n]*bbox = \([^)]*\) - \([^)]*\) on Layer \S+} $text]
+if {[llength $markers] != [regexp -all {violation type} $text]} {
+  error "the router's marker list has entries that this script can't read"
+}
+set violations 0
+set beside {}
+foreach marker $markers {
+  regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\) on Layer (\S+)} $marker -> x0 y0 x1 y1 layer
+  set at_keepout 0
+  if {[regexp {srcs:.*obstruction} $marker] && $layer in {M2 M3}} {
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {![[$inst getMaster] isBlock] || [$box yMax] != $north} continue
+      if {$x1 * 1000 >= [$box xMin] && $x0 * 1000 <= [$box xMax] && $y0 * 1000 <= $north + 200 && $y1 * 1000 >= $north} {
+        set at_keepout 1
+      }
+    }
+  }
+  if {$at_keepout} {
+    lappend beside $marker
+  } else {
+    incr violations
+  }
+}
+if {[llength $beside]} {
+  set listing [open $reports/keepout_markers.rpt w]
+  puts $listing [join $beside \n]
+  close $listing
+  puts "[llength $beside] router markers against the keep-outs only, left to the layout's DRC:"
+  puts [join $beside \n]
+}
 if {$violations || [llength $unrouted]} {
   write_db $flow_out/5_2_detail_route.failed.odb
   error "$violations routing violations and [llength $unrouted] nets without wires ([lindex $unrouted 0])"
