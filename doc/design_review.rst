@@ -242,10 +242,12 @@ Later findings
        own 378 ps setup arc.
      - medium
      - ``scan_enable`` is a shift-only signal, so the top's func-mode constraints hold it at 0 by case
-       analysis.
-     - The top's shift-mode timing (top-trial-4). The shift-mode constraints hold ``scan_enable`` at 1, so
-       the scan enable's own net is timed in neither mode. The scan inputs of ``u_slice0``, over the same
-       700 um, meet their 3 ns shift budget with +6,237.6 ps there.
+       analysis. The shift-mode constraints of both levels leave it free, as an input under the shift
+       budget (30% of the 10 ns period), so its tree to every scan flop and clock gate is timed against
+       the shift clock.
+     - The slice's sign-off run on slice-route-8 (fmon_slice): in shift mode the worst setup path is
+       ``scan_enable`` into a clock gate's SE, +6,362.5 ps at SS, and hold passes at every corner. The
+       top's shift mode on its next route: TOP_S7.
    * - S8
      - Flat synthesis of the top merged the eight links' equal registers (configuration, sweep, epoch and
        reset) into single flops that drove all eight slices, which would put 700 um wires between register

@@ -1106,49 +1106,178 @@ flow-state unit sits. The tree keeps the clock-pin slew at most 60 ps at
 the typical corner, and the port registers (ingress, egress, client, north ports) within 30 ps of their mean
 arrival. The slice's Liberty view gives the insertion delay of its tree.
 
-At the top, ``clk`` enters at the north edge. Its tree drives the north region, the link registers in each
-channel and the eight slice ``clk`` pins, and balances each slice pin early by the slice's insertion delay, so
-the link registers and the slice's port registers see the same edge. The north-side ports have 444.4 ps each
-way, for a path of a few micrometres, so any skew left there costs slack only. ``hclk`` enters at the north
-edge and reaches only the north region. Both trees are built for the slow corner.
+At the top, ``clk`` enters at the north edge above the west strip. Its tree is built by the flow's own
+script, because the tree builder's macro tree missed the slices' insertion delay by -106 to +162 ps. A wire
+can turn only outside the slices, which are closed from M1 to M6, so the tree runs down the west strip and
+branches there, at the height of a slice's middle. Every path from the root to a slice's clock pin passes the
+same cells and the same lengths of the same wire. The leaf beside each slice's pin drives the pin and the
+delay chain of the slice's link, so the difference between the slice's pin and its registers is made by
+cells a few micrometres apart and by no long wire.
+
+.. list-table:: clk tree (um, pitch 86.496)
+   :header-rows: 1
+   :widths: 14 26 22 18 20
+
+   * - level
+     - cells
+     - place
+     - drives
+     - wire
+   * - root
+     - ``clk_root``, BUFx24
+     - under the clk port
+     - the middle
+     - 347 down the strip
+   * - middle
+     - ``clk_middle``, BUFx24
+     - middle of slice 4
+     - both quarters
+     - 173.0 up and down
+   * - quarter
+     - ``clk_quarter_0`` and ``_1``, BUFx16f
+     - middles of slices 2 and 6
+     - two pairs each
+     - 86.5 up and down
+   * - pair
+     - ``clk_pair_0`` to ``_3``, BUFx16f
+     - middles of slices 1, 3, 5 and 7
+     - two leaves each
+     - 43.2 up and down to the leaves' rows, then 81.1 along the channels
+   * - leaf
+     - ``clk_leaf_0`` to ``_7``, BUFx12f
+     - channel k, beside slice k's ``clk`` pin (x = 84.83)
+     - the pin and link k's chain, leaf 7 also the north region's chain
+     - under 3, default rule
+
+The branches from the root to the pairs use the rule ``clock_tree``: 0.16 um wide on M6 and M7, the first
+width of those layers' width table above the default 0.032 um, with 0.08 um spacing, so the wire has about a
+fifth of the default's resistance. Each level has its own M7 column of the west strip, in a gcell clear of
+the supply straps, and a pair reaches its leaves along the channels on M6. The flow writes these guides
+itself, because the global router joins a pair's two leaves through one of them, over the slice on M7, and
+puts some branches on M4 and M5. The cells are LVT, like the slice's own tree.
+
+Each link's registers hang on a tree that the tree builder drives from a delay chain beside the leaf: BUFx4
+cells in SLVT, LVT and RVT and a BUFx8 SLVT tail. The chain is set so that the link's registers see the edge
+of the slice's flops, which lie the mean of the view's clock tree path after the pin (246.6 ps at SS and
+149.8 ps at FF for slice-route-7). From FF to SS that path grows by 1.65, and the flavours' delays by 1.62,
+1.73 and 1.90, so one mix meets both corners. The north region's tree hangs on a chain from leaf 7 that is set
+on the mean of the slices' flops. The chains' lengths and mixes are set after the tree and again at global
+route. On the final routes only their flavours change, which share one footprint, so that no cell and no wire
+moves.
+
+The floorplan fills a box beside each slice's ``clk`` pin in its channel (10 um wide), one in the west strip
+at the middle of each slice above the first (6.5 x 2.7 um), and one at the root with fixed DECAPx10, 1,253
+cells in all, because the global placer ignores placement blockages. The clock scripts take decap out only
+where they place the tree's cells and put it back wherever it still fits, so the room stays free for the
+cells that balance the chains.
+
+After the repair at global route, every clock net is routed in detail, alone and before any signal net,
+extracted and balanced. No cell moves after that, and every later route holds the clock nets: each clock
+net's wire is detached and its shapes stand as special wires, which the routers take as fixed, and the wire
+is put back after.
+
+The tree holds each slice's flops (its pin's arrival plus the view's mean clock tree path) and each link's
+registers within 5 ps of the mean arrival at the top's registers, at SS and at FF with extracted parasitics.
+The number comes from the ports. The top's minimum input delay is 0 against that mean, and the slice closes
+hold at a minimum input delay of 0 against its own clock, so between them a late slice has only the top's port
+buffer and wire, 11.6 ps at FF in top-route-2, less the 8 ps of hold uncertainty, which leaves 3.6 ps. More
+would need hold buffers on the ingress and credit nets, whose buffer and wire already take 25.5 ps at SS
+against the 20 ps that the slice's budgets allow for them. An early slice has more room, because its outputs
+add the slice's clock-to-output of at least 193 ps at FF, and a spread of 5 ps leaves 1.4 ps of late slices
+to the hold repair at global route, whose margin is 5 ps. That margin also bounds how far the clock may move
+between the repair and extraction, which the held routes keep near zero.
+
+``hclk`` enters at the north edge and reaches only the north region. Both trees are built for the slow corner.
 
 Power
 =====
 
-The slice uses M1 and M2 rails, M5 and M6 straps, and its M6 straps as its supply pins. The SRAM supply
-stripes in M4 join the M5 straps above them. The top joins the slices' M6 pins with M7 straps over the
-slices, and feeds its own cells in the channels, strips and north region through M1 and M2 rails and the same
-M7 straps. The M7 straps are the top's supply pins along their length. The IR-drop limit of 3% per rail is
-shared out as 1.0% in the slice and 2.0% at the top, because the drops add.
+The slice uses M1 and M2 rails, M5 and M6 straps, and its M6 straps as its supply pins. There are 14
+``VDD`` and 15 ``VSS`` pins, 0.288 um wide at a pitch of 5.4 um, each across the full width of the core.
+The SRAM supply stripes in M4 join the M5 straps above them. The top joins the slices' M6 pins with pairs
+of M7 straps over the whole die, and feeds its own cells in the channels, strips and north region through
+M1 and M2 rails and the same M7 straps. The M7 straps are the top's supply pins along their length. The
+IR-drop limit of 3% per rail is shared out as 1.0% in the slice and 2.0% at the top, because the drops add.
+At the typical corner's 0.7 V the top's share is 14 mV.
 
-.. list-table:: Power (planning estimate at the typical corner, 0.7 V)
+.. list-table:: Load at the typical corner, 0.7 V
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 40 20 40
 
    * - item
      - power
-     - note
-   * - SRAMs of one slice
-     - 20.0 mW
-     - 8 x 2.5 mW, as required
-   * - logic and clock tree of one slice
-     - about 10 mW
-     - estimate
-   * - one slice
-     - about 30 mW
-     - about 43 mA
-   * - top's own logic
-     - about 5 mW
-     - estimate
-   * - top in all
-     - about 245 mW
-     - about 350 mA
-   * - IR budget, slice and top
-     - 7 mV and 14 mV
-     - 1.0% and 2.0% of 0.7 V
+     - current per rail
+   * - one slice, SRAMs included (fmon_slice)
+     - 79.95 mW
+     - 114.2 mA, 8.16 mA per ``VDD`` pin and 7.61 mA per ``VSS`` pin
+   * - top's own cells (fmon_top, less the eight slices)
+     - 16.6 mW
+     - 23.7 mA
+   * - top in all (fmon_top)
+     - 656.2 mW
+     - 937.4 mA
 
-The figures are estimates until the slice's and the top's sign-off power runs replace them. The top's IR
-analysis loads each slice with the power of the slice's own sign-off run, as settled in the cases above.
+The top's IR analysis does not spread a slice's current along its pins. It joins the slice to the midpoint
+of each M6 pin and draws that pin's share of the current there, so the whole current of a pin runs along
+the pin from the slice's centre line to the nearest M7 straps of its net. Every slice stands in R0 in one
+column, so the line is x = 85.266 um for all eight. In top-route-2 the nearest straps were 1.566 um
+(``VDD``) and 3.834 um (``VSS``) from the line, and that length of pin gave 14.2 of the 16.2 mV and 24.6 of
+the 26.0 mV that its sign-off run measured (fmon_top), and the vias to the slice the rest. The M7 straps
+add nothing, because the analysis feeds them along their length.
+
+The grid is sized for that load. With the kit's resistances (M6 0.38 ohm per square, V6 8.2 ohm per cut)
+a pin has 1.319 ohm per um. Its crossing with a 0.544 um strap holds 4 x 7 cuts at the 0.078 um cut
+pitch, which is 0.293 ohm. A ``VDD`` pin carries 8.16 mA, so 14 mV allows 1.716 ohm from the line to the
+strap. Less the via, that is 1.08 um of pin. The grid therefore has one ``VSS`` and one ``VDD`` strap
+0.336 um either side of the line, and repeats that pair across the die. The drop is then 8.16 mA times
+0.293 + 0.336 x 1.319 ohm, in parallel with the path to the next strap of the net, which is 5.7 mV (0.81%)
+for ``VDD`` and 5.3 mV (0.76%) for ``VSS``. Spread evenly along the pin, the same current would drop about
+1 mV. Note that the margin rests on where the analysis puts the load. A pin's current drawn midway between
+two pairs would drop about 29 mV by the same calculation.
+
+.. list-table:: Top grid
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - value
+   * - M7 straps
+     - 17 pairs at a pitch of 10.4 um, ``VSS`` centred at 1.730 + 10.4 n um and ``VDD`` at
+       2.402 + 10.4 n um (n = 0 to 16), each 0.544 um wide with a gap of 0.128 um, over the full height
+   * - straps over a slice
+     - 15 pairs, with 4 x 7 V6 cuts at each of the 210 ``VDD`` and 225 ``VSS`` crossings with the slice's
+       pins
+   * - top's own rails
+     - M1 and M2 rails at 0.54 um, joined to every M7 strap that crosses them by M2 to M7 stacks two cuts
+       wide
+
+The width of 0.544 um is the widest in the kit's M7 width table, and a wider strap would only move the
+via away from the line. The gap of 0.128 um is less than the 0.176 um that a signal wire needs between two
+wide straps, so no signal is routed inside a pair. The pitch of 10.4 um puts the eighth pair on either side
+over the port buffer strips, at 2.066 and 168.466 um, where it crosses every strip rail (the rows end at
+7.182 um and start at 163.350 um). A pair and its spacing to signal wires take about 22 M7 tracks, so the
+15 pairs over a slice leave about 2,080 of its 2,408 tracks for the 294 north-south nets.
+
+.. list-table:: Top IR drop (typical corner, 656.2 mW)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - rail
+     - top-route-2 grid (fmon_top)
+     - this grid, estimate
+   * - ``VDD``
+     - 2.31% (16.2 mV)
+     - 0.81% (5.65 mV)
+   * - ``VSS``
+     - 3.72% (26.0 mV)
+     - 0.75% (5.28 mV)
+
+The estimate is the sign-off's IR analysis run again on top-route-2's routed database with this grid put
+in place of its own, so it has the same load and the top's placed cells. The worst drop is at the slices'
+node in both rails. The top's own cells drop at most 4.1 mV (``VDD``, in the north region). The same
+analysis on the power-grid stage alone, with the top's cells not yet placed, gives the same figures for the
+slices. Routing with the new straps and the top's next sign-off run are still to come, and replace the
+estimate.
 
 Test and clock gating
 =====================
@@ -1172,18 +1301,97 @@ are not reset. The top has no clock gates.
 Late change
 ===========
 
-The late change forwards a segment that lies behind the expected number in 32-bit serial-number arithmetic,
-without a copy, instead of dropping it. It awaits the customer's approval, so the base revision drops such
-segments and both revisions ship. The change lands as an ECO script on the routed slice, proved equivalent to
-the changed RTL (a patch applied to a copy) and signed off again at both levels with the same limits.
+The design ships in two revisions. The base revision is the design as described above. The retransmission
+revision differs from it in one rule, the handling of a segment behind the expected number. The change awaits
+the customer's approval, so both revisions are built and signed off.
 
-The base revision is built for it. The per-way sign of seq - expected already exists for
+Rule
+----
+
+A behind segment is a TCP segment of an enabled slice, looked up outside a clear, without SYN, that hits a
+way and whose sequence number differs from the way's expected number with
+(seq - expected) mod 2^32 >= 2^31. The base revision drops it. The retransmission revision forwards it
+without a copy. In every other respect both revisions treat it alike, as the base revision treats a dropped
+segment:
+
+- The way is not written. Its expected number and its age stay as they were, and FIN or RST in the segment
+  does not free it.
+- The segment raises ``event_packet`` and ``event_behind`` and no other result event. It never needs a
+  credit, so it takes none and never raises ``event_no_credit``, whatever the client enable and the count.
+- ``event_bad_checksum`` pulses for a bad checksum, in both revisions.
+
+.. list-table:: Behind segment in each revision
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - base revision
+     - retransmission revision
+   * - egress
+     - dropped (``egress_tvalid`` low on every beat)
+     - forwarded, each beat at cycle 10 with ``tdata``, ``tkeep`` and ``tlast`` unchanged, and
+       ``egress_tuser`` on the last beat when the checksum is bad
+   * - client
+     - no copy
+     - no copy
+   * - credit count
+     - unchanged
+     - unchanged
+   * - hit way
+     - unchanged
+     - unchanged
+   * - events
+     - ``event_packet``, ``event_behind``, and ``event_bad_checksum`` for a bad checksum
+     - the same
+   * - counters of the slice
+     - counters 0 and 5 add one, and counter 11 for a bad checksum
+     - the same
+
+An ahead segment is dropped in both revisions, and every other class is handled as in the table of lookup
+rules. With the retransmission revision a segment lost after the monitor reaches the host when it is sent
+again, which removes the stall described under Ordering and bypass. A falsely hit segment whose sequence
+number lies behind the other flow's expected number, about half of them, is forwarded without a copy instead
+of dropped.
+
+Corner cases
+------------
+
+The distance of a segment from its way is d = (seq - expected) mod 2^32. A segment is behind for d from
+2^31 to 2^32 - 1 and ahead for d from 1 to 2^31 - 1, in both revisions.
+
+- A distance of exactly 2^31 is behind. The segment with seq = expected + 2^31 mod 2^32 is dropped by the
+  base revision and forwarded without a copy by the retransmission revision. A distance of 2^31 - 1 is ahead
+  and dropped in both, and a segment behind by 2^31 - 1 (d = 2^31 + 1) is behind.
+- A segment with SYN is never a behind segment. The allocate rule decides a SYN before any sequence
+  compare, so a SYN whose sequence number lies behind the expected number of its hit way re-allocates that
+  way with {1, tag, epoch, next}, is forwarded and copied under the usual credit rule, and raises
+  ``event_syn``, in both revisions. This holds with FIN or RST in the same segment.
+- A lookup that meets a write-back in flight compares against the newest expected number of each way. The
+  bypass takes the write in flight first, then the write at the read's own edge, then the SRAM data, so the
+  class is the one that the sequential rules give after every earlier slot. For lookups two cycles apart the
+  earlier one's write lands at the later one's read edge, and the write in flight can only be a sweep's. An
+  in-order segment with sequence number E and a payload length L of at least 1, followed two cycles later by
+  a repeat of the same segment, moves the expected number to E + L, and the repeat is compared against
+  E + L. The repeat is behind, dropped by the base revision and forwarded without a copy by the
+  retransmission revision. If the earlier segment freed the way (an in-order FIN or RST), or a sweep in the
+  cycle between them freed it, the repeat misses and is untracked in both revisions. A behind segment writes
+  nothing back, so a segment in the slot after it is compared against the expected number from before it.
+
+Implementation
+--------------
+
+The base revision is built for the change. The per-way sign of seq - expected already exists for
 ``event_behind``, the decision already has the outcome "forward without copy", and the class is registered
-at the end of cycle 6. The change sets the forward bit for the behind class in the decision unit, a few gates
-in cycle 7, and the segment still counts as ``event_behind``, so no pin changes. The 100 ps reserve on the
-cycle-6 loop stays in case the netlist has merged the drop term into cycle 6, and sites near the flow-state
-unit stay free. The clock tree, the SRAM placement, the partition outline and pins, and the top are frozen.
-At most 250 cells are added or moved, and new flops join existing clock leaves and scan chains.
+at the end of cycle 6 (``result_behind``). The retransmission revision sets the forward bit for the behind
+class in the decision unit in cycle 7, so the forward bit depends on the ahead class alone. Nothing before
+cycle 7 changes, the segment still counts as ``event_behind``, and no pin, register or counter changes.
+
+The change is kept as a patch to the frozen RTL, ``eco/rtl.patch``, and ``make eco-source`` applies it to a
+copy in ``build/eco/src``. It lands as an ECO script on the routed slice, proved equivalent to the patched
+RTL and signed off again at both levels with the same limits. The 100 ps reserve on the cycle-6 loop stays
+in case the netlist has merged the drop term into cycle 6, and sites near the flow-state unit stay free. The
+clock tree, the SRAM placement, the partition outline and pins, and the top are frozen. At most 250 cells
+are added or moved, and new flops join existing clock leaves and scan chains.
 
 Planning figures
 ================
@@ -1248,7 +1456,10 @@ specification and *Ailanthus-FMON interface*.
      - purpose
    * - slice
      - ``smoke``
-     - a few TCP and non-TCP packets through every outcome
+     - a few TCP and non-TCP packets through every outcome; in the retransmission revision it goes on
+       after a reset with the behind segments of Late change (behind by 1 and by 2^31 - 1, a distance of
+       exactly 2^31, behind in the bypass window, with SYN), which fail on the base revision's
+       expectations
    * - slice
      - ``workload``
      - sustained minimum-size traffic, printing the throughput and latency figures and giving the activity
@@ -1327,8 +1538,9 @@ passed sign-off on that RTL, and the one open review finding that could have nee
 measured within its bound. A later change to rtl/ needs a reason from a report, a review or a failing
 test, and is listed in this section with that reason and its commit.
 
-One such change is open. The top's gate simulation, which runs the slices as RTL from a random start
-state, fails at the first clock edge on an assertion of the flow table (``rtl/fmon_flow_table.sv``, the
-check that no lookup arrives while the compare stage is busy). The assertion is guarded only by the
-slice's reset register, which starts random too. The guard needs a register that is set by the first
-reset. The change touches only the assertions, and it is listed in signoff/pending until it is made.
+One change has been made since. The top's gate simulation, which runs the slices as RTL from a random start
+state, failed at the first clock edge on an assertion of the flow table (the check that no lookup arrives
+while the compare stage is busy), because the assertions were guarded only by the slice's reset register,
+which starts random too (top sign-off run on top-route-2). The flow table now arms its assertions at the
+first clock edge that sees reset (commit e2664cb), through a flag that drives nothing else, so synthesis
+removes it. The change touches only the checks.
