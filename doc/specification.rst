@@ -1106,88 +1106,21 @@ flow-state unit sits. The tree keeps the clock-pin slew at most 60 ps at
 the typical corner, and the port registers (ingress, egress, client, north ports) within 30 ps of their mean
 arrival. The slice's Liberty view gives the insertion delay of its tree.
 
-At the top, ``clk`` enters at the north edge above the west strip. Its tree is built by the flow's own
-script, because the tree builder's macro tree missed the slices' insertion delay by -106 to +162 ps. A wire
-can turn only outside the slices, which are closed from M1 to M6, so the tree runs down the west strip and
-branches there, at the height of a slice's middle. Every path from the root to a slice's clock pin passes the
-same cells and the same lengths of the same wire. The leaf beside each slice's pin drives the pin and the
-delay chain of the slice's link, so the difference between the slice's pin and its registers is made by
-cells a few micrometres apart and by no long wire.
+At the top, ``clk`` enters at the north edge. Its tree drives the north region, the link registers in each
+channel and the eight slice ``clk`` pins, and balances each slice pin early by the slice's insertion delay, so
+the link registers and the slice's port registers see the same edge. The north-side ports have 444.4 ps each
+way, for a path of a few micrometres, so any skew left there costs slack only. ``hclk`` enters at the north
+edge and reaches only the north region. Both trees are built for the slow corner.
 
-.. list-table:: clk tree (um, pitch 86.496)
-   :header-rows: 1
-   :widths: 14 26 22 18 20
-
-   * - level
-     - cells
-     - place
-     - drives
-     - wire
-   * - root
-     - ``clk_root``, BUFx24
-     - under the clk port
-     - the middle
-     - 347 down the strip
-   * - middle
-     - ``clk_middle``, BUFx24
-     - middle of slice 4
-     - both quarters
-     - 173.0 up and down
-   * - quarter
-     - ``clk_quarter_0`` and ``_1``, BUFx16f
-     - middles of slices 2 and 6
-     - two pairs each
-     - 86.5 up and down
-   * - pair
-     - ``clk_pair_0`` to ``_3``, BUFx16f
-     - middles of slices 1, 3, 5 and 7
-     - two leaves each
-     - 43.2 up and down to the leaves' rows, then 81.1 along the channels
-   * - leaf
-     - ``clk_leaf_0`` to ``_7``, BUFx12f
-     - channel k, beside slice k's ``clk`` pin (x = 84.83)
-     - the pin and link k's chain, leaf 7 also the north region's chain
-     - under 3, default rule
-
-The branches from the root to the pairs use the rule ``clock_tree``: 0.16 um wide on M6 and M7, the first
-width of those layers' width table above the default 0.032 um, with 0.08 um spacing, so the wire has about a
-fifth of the default's resistance. Each level has its own M7 column of the west strip, in a gcell clear of
-the supply straps, and a pair reaches its leaves along the channels on M6. The flow writes these guides
-itself, because the global router joins a pair's two leaves through one of them, over the slice on M7, and
-puts some branches on M4 and M5. The cells are LVT, like the slice's own tree.
-
-Each link's registers hang on a tree that the tree builder drives from a delay chain beside the leaf: BUFx4
-cells in SLVT, LVT and RVT and a BUFx8 SLVT tail. The chain is set so that the link's registers see the edge
-of the slice's flops, which lie the mean of the view's clock tree path after the pin (246.6 ps at SS and
-149.8 ps at FF for slice-route-7). From FF to SS that path grows by 1.65, and the flavours' delays by 1.62,
-1.73 and 1.90, so one mix meets both corners. The north region's tree hangs on a chain from leaf 7 that is set
-on the mean of the slices' flops. The chains' lengths and mixes are set after the tree and again at global
-route. On the final routes only their flavours change, which share one footprint, so that no cell and no wire
-moves.
-
-The floorplan fills a box beside each slice's ``clk`` pin in its channel (10 um wide), one in the west strip
-at the middle of each slice above the first (6.5 x 2.7 um), and one at the root with fixed DECAPx10, 1,253
-cells in all, because the global placer ignores placement blockages. The clock scripts take decap out only
-where they place the tree's cells and put it back wherever it still fits, so the room stays free for the
-cells that balance the chains.
-
-After the repair at global route, every clock net is routed in detail, alone and before any signal net,
-extracted and balanced. No cell moves after that, and every later route holds the clock nets: each clock
-net's wire is detached and its shapes stand as special wires, which the routers take as fixed, and the wire
-is put back after.
-
-The tree holds each slice's flops (its pin's arrival plus the view's mean clock tree path) and each link's
-registers within 5 ps of the mean arrival at the top's registers, at SS and at FF with extracted parasitics.
-The number comes from the ports. The top's minimum input delay is 0 against that mean, and the slice closes
-hold at a minimum input delay of 0 against its own clock, so between them a late slice has only the top's port
-buffer and wire, 11.6 ps at FF in top-route-2, less the 8 ps of hold uncertainty, which leaves 3.6 ps. More
-would need hold buffers on the ingress and credit nets, whose buffer and wire already take 25.5 ps at SS
-against the 20 ps that the slice's budgets allow for them. An early slice has more room, because its outputs
-add the slice's clock-to-output of at least 193 ps at FF, and a spread of 5 ps leaves 1.4 ps of late slices
-to the hold repair at global route, whose margin is 5 ps. That margin also bounds how far the clock may move
-between the repair and extraction, which the held routes keep near zero.
-
-``hclk`` enters at the north edge and reaches only the north region. Both trees are built for the slow corner.
+The top's distribution is a trunk of buffers down the column of the slices' clock pins, one in each
+channel, and each trunk buffer feeds its slice's pin through a chain of hops and its link's registers
+through a chain of delays, set at global route on the routes' estimate. The detailed routes move the
+slices' flops from -9 to -66 ps around the top's mean at SS (top-route-3), so the chains do not hold the
+balance that they were set for. Hold is therefore repaired on the extracted routes in a stage of its own,
+with a margin of 10 ps, placing only the new buffers and routing only their nets, and the last few
+picoseconds are taken by cell flavour. A distribution whose delay to each slice does not depend on the
+router (a tree symmetric along the stack on a wide rule, routed before the signal nets and held) is not yet
+built.
 
 Power
 =====

@@ -125,7 +125,7 @@ top-global-place: $(TOP_FLOW)/3_1_global_place.odb
 top-place: $(TOP_FLOW)/3_2_detail_place.odb
 
 # clock trees of both clocks, with setup and hold repair in func mode and hold repair in shift mode
-.PHONY: top-cts top-global-route top-route top-eco top-final
+.PHONY: top-cts top-global-route top-route top-eco top-hold-fix top-final
 $(TOP_FLOW)/4_cts.inputs: $(TOP_FLOW)/3_2_detail_place.odb flow/fmon_top/cts.tcl flow/fmon_top/clock_report.tcl \
     flow/fmon_top/clock_balance.tcl flow/fmon_top/shift_hold.tcl $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
 	$(top_inputs_hash)
@@ -163,14 +163,26 @@ top-global-route: $(TOP_FLOW)/5_1_global_route.odb
 top-route: $(TOP_FLOW)/5_2_detail_route.odb
 top-eco: $(TOP_FLOW)/5_3_eco.odb
 
+# hold repaired on the extracted routes: only the new buffers are placed and only their nets routed
+$(TOP_FLOW)/5_3_hold_fix.inputs: $(TOP_FLOW)/5_2_detail_route.odb flow/fmon_top/hold_fix.tcl flow/fmon_top/extract.tcl flow/fmon_top/clock_report.tcl \
+    $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
+	$(top_inputs_hash)
+
+$(TOP_FLOW)/5_3_hold_fix.odb: $(TOP_FLOW)/5_3_hold_fix.inputs
+	$(call top_session,flow/fmon_top/extract.tcl,5_3_extract,EXTRACT_STAGE=5_2_detail_route)
+	$(call top_session,flow/fmon_top/hold_fix.tcl,5_3_hold_fix)
+
+top-hold-fix: $(TOP_FLOW)/5_3_hold_fix.odb
+
 # final database, DEF, netlist and parasitics, then the reports of both modes with extracted parasitics
-$(TOP_FLOW)/6_final.inputs: $(TOP_FLOW)/5_2_detail_route.odb flow/fmon_top/finish.tcl flow/fmon_top/final_report.tcl \
+$(TOP_FLOW)/6_final.inputs: $(TOP_FLOW)/5_3_hold_fix.odb flow/fmon_top/finish.tcl flow/fmon_top/hold_swap.tcl flow/fmon_top/final_report.tcl \
     flow/fmon_top/figures.tcl flow/fmon_top/clock_report.tcl flow/fmon_top/tracks.tcl flow/fmon_top/image.py \
     $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
 	$(top_inputs_hash)
 
 $(TOP_FLOW)/6_final.odb: $(TOP_FLOW)/6_final.inputs
 	$(call top_session,flow/fmon_top/finish.tcl,6_1_finish)
+	$(call top_session,flow/fmon_top/hold_swap.tcl,6_1_hold_swap)
 	$(call top_session,flow/fmon_top/final_report.tcl,6_2_report_func,REPORT_MODE=func)
 	$(call top_session,flow/fmon_top/final_report.tcl,6_2_report_shift,REPORT_MODE=shift)
 
