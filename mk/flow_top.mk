@@ -174,8 +174,17 @@ $(TOP_FLOW)/5_3_hold_fix.odb: $(TOP_FLOW)/5_3_hold_fix.inputs
 
 top-hold-fix: $(TOP_FLOW)/5_3_hold_fix.odb
 
+# slew repaired on the extracted routes of the hold fix, in the same way
+$(TOP_FLOW)/5_4_slew_fix.inputs: $(TOP_FLOW)/5_3_hold_fix.odb flow/fmon_top/slew_fix.tcl flow/fmon_top/extract.tcl flow/fmon_top/clock_report.tcl \
+    $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
+	$(top_inputs_hash)
+
+$(TOP_FLOW)/5_4_slew_fix.odb: $(TOP_FLOW)/5_4_slew_fix.inputs
+	$(call top_session,flow/fmon_top/extract.tcl,5_4_extract,EXTRACT_STAGE=5_3_hold_fix)
+	$(call top_session,flow/fmon_top/slew_fix.tcl,5_4_slew_fix)
+
 # final database, DEF, netlist and parasitics, then the reports of both modes with extracted parasitics
-$(TOP_FLOW)/6_final.inputs: $(TOP_FLOW)/5_3_hold_fix.odb flow/fmon_top/finish.tcl flow/fmon_top/hold_swap.tcl flow/fmon_top/final_report.tcl \
+$(TOP_FLOW)/6_final.inputs: $(TOP_FLOW)/5_4_slew_fix.odb flow/fmon_top/finish.tcl flow/fmon_top/hold_swap.tcl flow/fmon_top/final_report.tcl \
     flow/fmon_top/figures.tcl flow/fmon_top/clock_report.tcl flow/fmon_top/tracks.tcl flow/fmon_top/image.py \
     $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
 	$(top_inputs_hash)
