@@ -63,10 +63,10 @@ slices enter them only through their views. Timing of the whole hierarchy from b
 project's flat check (run flat-1, *Ailanthus-FMON flat timing and port-register clocks*).
 
 The project's constraints count the port budgets from the register nearest the mean clock arrival, which a
-helper of the sign-off tools finds when the constraints are read. The hand-off constraints name that
+procedure of the sign-off tools finds when the constraints are read. The hand-off constraints name that
 register as found in the set's layout at SS (in the base set from slice-route-7, ``u_checksum.s7_total[16]``
 for the slice in both modes, and from top-route-2, ``u_counters4.ring_q[0][207]`` for ``clk`` and
-``u_ahb_slave.timestamp_high_q[12]`` for ``hclk``), so they can be read without that helper. At TT and FF
+``u_ahb_slave.timestamp_high_q[12]`` for ``hclk``), so they can be read without that procedure. At TT and FF
 the project's sessions pick other registers near the mean, and each timing report names the one of its
 session. Read at SS in place of the project's constraints, the hand-off constraints gave the same
 figures as the reports (slice +146.2 ps setup and +12.7 ps hold, top +26.9 ps and -44.4 ps, both in

@@ -436,3 +436,59 @@ library failed the link in the flat and the slice sessions, the missing SPEF sto
 session, and the SPEF cut in half left 12,660 drivers of ``u_slice5`` unannotated. Because the final files
 already fail hold and the window, the hold and clock faults are judged by their own endpoints and
 instance, not by the verdict alone.
+
+Run flat-2, on 26 December 2026 at 11:40, read the final files of slice-route-8 and top-route-3 in
+``build/checks/flat`` and fails with five problems, all on hold. Setup passes in both modes at every
+corner, and every slice's port registers lie within 42.0 ps of the mean at SS (slice 4), inside the window
+of 55.6 ps, which flat-1 missed at slice 2.
+
+.. list-table:: flat-2, flat hierarchy (ps)
+   :header-rows: 1
+   :widths: 12 12 19 19 19 19
+
+   * - mode
+     - corner
+     - setup WNS
+     - hold WNS
+     - hold TNS
+     - hold failing endpoints
+   * - func
+     - SS
+     - +109.6
+     - +5.7
+     - 0.0
+     - 0
+   * - func
+     - TT
+     - +241.8
+     - -11.3
+     - -1,353.6
+     - 235
+   * - func
+     - FF
+     - +310.2
+     - -22.7
+     - -6,681.1
+     - 644
+   * - shift
+     - SS
+     - +5,603.7
+     - -6.5
+     - -11.0
+     - 4
+   * - shift
+     - TT
+     - +5,977.1
+     - -13.3
+     - -1,398.5
+     - 239
+   * - shift
+     - FF
+     - +6,169.5
+     - -22.7
+     - -6,758.1
+     - 648
+
+The worst func hold endpoints are slice 5's ingress registers, whose clock arrives 18.5 ps after the
+hierarchy's mean at FF while the top's sign-off, which reads the slice through its view, passes. In shift
+mode the four misses at SS are at counter flops' SE pins, now that the scan enable is timed there.

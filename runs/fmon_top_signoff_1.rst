@@ -57,6 +57,13 @@ top's M7 straps and its own M6 straps. The VSS drop is the larger, with 16 pin s
 VDD. The grid needs more or wider M7 straps, or more vias to the slices, and that reruns the top from its
 power grid.
 
+Correction, from a later reading of this run's IR outputs: the cause given above is wrong. All eight
+slices showed the same drop, and the current file shows that the analysis draws each slice pin's current
+at the midpoint of the pin (x = 85.266 um for every slice), so the whole current of a pin ran along it to
+the nearest strap of its net, 1.566 um away for VDD and 3.834 um for VSS. That length of M6 gave 14.2 of
+the 16.2 mV and 24.6 of the 26.0 mV, the vias the rest, and the M7 straps nothing. The 24 and 16 shapes
+were the top's own M7 pins. The grid of top-route-3 puts a strap of each net beside that midpoint.
+
 Gate simulation. The slices run as RTL in the top's gate simulation, with every flop of the netlist and
 of the RTL starting from a random state. An assertion of the flow table (line 399, that a lookup never
 arrives while a lookup or a blocked slot is in the compare stage) is guarded only by the slice's reset

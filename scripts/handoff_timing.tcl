@@ -124,14 +124,14 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 >> $report_file
 
-# The constraints name their reference registers through the sign-off helper, which the chip team
+# The constraints name their reference registers through the sign-off procedures, which the chip team
 # does not have, so the hand-off copy names the registers that this layout gives at this corner.
 if {[info exists ::env(HANDOFF_SDC_OUT)] && $::env(HANDOFF_SDC_OUT) ne ""} {
   set file [open $sdc]
   set text [read $file]
   close $file
   if {![regsub -line {^source /opt/signoff/sdc\.tcl\n} $text "" text]} {
-    error "$sdc: no line that sources the sign-off helper"
+    error "$sdc: no line that sources the sign-off procedures"
   }
   foreach {words clock} [regexp -all -inline {\[at_mean_arrival (\w+)\]} $text] {
     set pin [get_full_name [lindex [at_mean_arrival $clock] end]]
