@@ -117,8 +117,9 @@ First review
      - high
      - The base revision computes the per-way serial-number sign for a use of its own, counting
        out-of-order behind and ahead apart. The change then touches only the decision.
-     - planned: trial ECO script on the first routed slice, counting cells added or moved and the placed
-       slack of the cycle-6 loop with the change
+     - The ECO script's run on slice-route-7 (*fmon_slice retransmission ECO runs*): 4 cells added and 4
+       removed, none moved, 14 nets routed again, the flow-table registers' slack unchanged at +176.2 ps
+       at SS. Its run on slice-route-8 and the sign-off of that database are still to come.
    * - R10
      - Choosing the oldest way by subtracting each age from the epoch before comparing made the cycle-6 loop
        18 levels, about 120 ps short in LVT at SS, with no room for the ECO reserve. The sweep test had two
@@ -192,8 +193,11 @@ Second review
        at 2.5 mW each included, over its M6 supply pins. The sign-off command does this by default for a
        hardened block, and an analysis without the load fails. The 1.0% and 2.0% shares then add to the 3%
        limit.
-     - The ir check of the top's run fmon_top loads each slice with the 79.95 mW of its own run (signed
-       off), and fails: VDD 2.31% and VSS 3.72% at slice 7, against 2.0%. Open, in signoff/pending.
+     - The ir check of the top's run fmon_top loads each slice with the power of its own signed-off run.
+       On top-route-2 it failed (VDD 2.31%, VSS 3.72%, against 2.0%), because the analysis draws each
+       slice pin's current at the pin's midpoint and the nearest strap of each net stood 1.6 and 3.8 um
+       from it. The top grid now has a VSS and a VDD M7 strap either side of that midpoint (Power, in the
+       specification), and the ir check of top-route-3 passes (fmon_top: VDD 0.80%, VSS 0.75%).
    * - S5
      - A complete first packet was discarded when the reset ended on an idle link, because the discard
        waited for a ``tlast``.
@@ -247,7 +251,8 @@ Later findings
        the shift clock.
      - The slice's sign-off run on slice-route-8 (fmon_slice): in shift mode the worst setup path is
        ``scan_enable`` into a clock gate's SE, +6,362.5 ps at SS, and hold passes at every corner. The
-       top's shift mode on its next route: TOP_S7.
+       top's run fmon_top on top-route-3: ``scan_enable`` into ``u_slice2/scan_enable``, +5,573.2 ps at SS,
+       with hold met in shift at every corner.
    * - S8
      - Flat synthesis of the top merged the eight links' equal registers (configuration, sweep, epoch and
        reset) into single flops that drove all eight slices, which would put 700 um wires between register

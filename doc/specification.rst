@@ -1117,8 +1117,8 @@ channel, and each trunk buffer feeds its slice's pin through a chain of hops and
 through a chain of delays, set at global route on the routes' estimate. The detailed routes move the
 slices' flops from -9 to -66 ps around the top's mean at SS (top-route-3), so the chains do not hold the
 balance that they were set for. Hold is therefore repaired on the extracted routes in a stage of its own,
-with a margin of 10 ps, placing only the new buffers and routing only their nets, and the last few
-picoseconds are taken by cell flavour. A distribution whose delay to each slice does not depend on the
+with a margin of 10 ps, placing only the new buffers and routing only their nets, then slew is repaired in
+the same way, and the last few picoseconds of hold are taken by cell flavour. A distribution whose delay to each slice does not depend on the
 router (a tree symmetric along the stack on a wide rule, routed before the signal nets and held) is not yet
 built.
 
@@ -1209,8 +1209,8 @@ The estimate is the sign-off's IR analysis run again on top-route-2's routed dat
 in place of its own, so it has the same load and the top's placed cells. The worst drop is at the slices'
 node in both rails. The top's own cells drop at most 4.1 mV (``VDD``, in the north region). The same
 analysis on the power-grid stage alone, with the top's cells not yet placed, gives the same figures for the
-slices. Routing with the new straps and the top's next sign-off run are still to come, and replace the
-estimate.
+slices. The top routed clean with the new straps (top-route-3), and its sign-off run measured 0.80% for
+``VDD`` and 0.75% for ``VSS`` (fmon_top), with the slices at the 79.48 mW of slice-route-8.
 
 Test and clock gating
 =====================

@@ -127,6 +127,82 @@ The next run balances the chains on the final global routes and keeps those rout
 routing is to be found out on a smaller set of nets. A first version of hold by cell flavour for the
 top crashed in OpenSTA (signal 11 in ``sta::Properties::getProperty``) and was taken out of the flow.
 
+Route 3
+-------
+
+Route 3 (top-route-3, 2026-12-26, flow of 68fa5cd) reran the whole top with the views of slice-route-8,
+the new supply grid (VSS and VDD M7 pairs straddling the slices' pin midpoint, see *Ailanthus-FMON
+specification*, Power) and two new stages after the detailed route. The distribution is the one of
+route 2. From the new floorplan to GDS it took 57 minutes for the first pass and 31 for the hold stages,
+at 8 threads.
+
+Global route ended without overflow, with setup +124.0 ps and hold -3.0 ps at the end of its repair. The
+detailed route took 31 minutes and ended clean. As in route 2, the detailed routes moved the slices'
+flops, now from -9.6 to -65.7 ps around the top's mean at SS, and hold at FF came out at -46.8 ps on 56
+endpoints, the event and expiry paths from the link registers of slices 5 and 6 into the counters.
+
+The ECO of route 2 had stopped at 486,274 router markers. The cause was the extraction in the same
+session: extraction drops the router's patches from the database that it reads, so the router then sees
+them as markers everywhere. The hold stage (``5_3_hold_fix``) therefore extracts in a session of its own,
+then reads the routed database and the parasitics, removes the fill, repairs hold with a margin of 10 ps,
+legalizes only the new buffers with every other cell locked (new buffers join the groups of the regions
+that they stand in), destroys the wires of every net whose pins changed, and runs global and detailed
+routing on those nets. A first try without the groups stopped in legalization (DPL-0036, 285 buffers
+unplaced), and a second one that extracted in the same session started the detailed route with 185,830
+markers at 20% and was stopped.
+
+.. list-table:: Hold stages of route 3
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - step
+     - hold at FF
+     - change
+   * - detailed route, extracted
+     - -46.8 ps, 56 endpoints
+     -
+   * - hold repair on the extracted routes
+     - +10.0 ps (repair's own reading)
+     - 296 buffers, 563 nets routed again, 0 markers after 5 passes
+   * - final database, extracted again
+     - -4.9 ps, 2 endpoints
+     - the new routes took 15 ps from two paths
+   * - cell flavour (``6_1_hold_swap``, 3 ps margin)
+     - +3.2 ps
+     - 3 cells swapped (two link flops LVT to RVT, one inverter SLVT to LVT)
+
+Setup stayed at +96.5 ps at SS. The chains still move with the routes, so the hold buffers stand in for a
+balanced distribution, and the slices' flops still lie up to 65.7 ps before the top's mean.
+
+A first sign-off run on this database failed on slew: 13 pins over the 320 ps limit at SS, all inputs of
+new hold buffers (worst ``hold9053/A``, 501 ps). Each is fed by a link's output inverter over a net that the
+hold fix routed again from the channel to the north region, about 85 um, and whose new route carries
+40 to 44 fF. A slew stage (``5_4_slew_fix``) now follows the hold fix in the same way, with
+``repair_design`` on the extracted routes: it found 19 slew violations, resized one cell, added 9 buffers
+and routed 14 nets again with no marker, but it did not buffer the nets of those hold buffers, and 12 of
+them stay over the limit (501 ps at SS, 459 ps at FF). Why ``repair_design`` leaves them is not yet
+found. The flavour pass on the final database then swapped 7 cells (three link flops LVT to RVT, four link
+inverters SLVT to LVT), for hold +3.6 ps at FF and setup +95.7 ps at SS.
+
+The same first run failed two more checks that did not concern the layout. The raw resets' crossings were
+listed for func mode only, and shift mode, which now leaves the scan enable free, sees them too; the
+entries now name both modes. The levels check found no slice run that had judged the slice GDS, because
+that run had been made in another checkout; the final run below is made beside the slice's own.
+
+``signoff run signoff/fmon_top.toml --record`` on the final database (run fmon_top, 2026-12-26) gave
+SIGNOFF OPEN, with 28 checks passed and electrical open, its slew misses listed in signoff/pending:
+
+::
+
+   slack      setup/func/SS  0.095798 ns, ingress4_tvalid to u_slice4/ingress_tvalid
+   slack      hold/func/FF   0.003583 ns, u_link4/event_expired[1] to u_counters4.expired_q[1]
+   slack      output_hold/func/FF 0.013319 ns, u_slice4/client_tdata[236] to client4_tdata[236]
+   slack      setup/shift/SS 5.5732 ns, scan_enable to u_slice2/scan_enable
+   ir         drop/VDD 0.80386 % (at most 2), drop/VSS 0.75029 %
+   electrical slew/func/SS 12 pins over; worst hold9053/A 0.5009 ns (at most 0.32)
+   power      652.1 mW at the workload, TT
+   SIGNOFF OPEN fmon_top (not signed off): 28 passed; open: electrical
+
 Runs
 ----
 
@@ -149,3 +225,8 @@ Runs
      - +26.6 ps
      - -54.0 ps
      - routed clean, GDS; hold misses from the chains, ECO route stopped
+   * - top-route-3
+     - slice-route-8's views, supply pairs at the pins' midpoint, hold stages on the extracted routes
+     - +95.7 ps
+     - +3.6 ps
+     - routed clean, GDS; hold, IR and gate simulation pass in sign-off, 12 slew pins over
