@@ -62,8 +62,8 @@ Open:
 
 - The top's clock distribution still depends on the router: the detailed routes move the slices' flops
   from -9.6 to -65.7 ps around the top's mean (top-route-3), and 305 buffers on the extracted routes stand
-  in for a balanced tree. A tree symmetric along the stack, routed first and held, is designed in part
-  and not yet built into the flow.
+  in for a balanced tree. A tree symmetric along the stack, routed first and held, was tried through
+  global route (its scripts are on the branch top-clock-tree-wip) and is not yet part of the flow.
 - Flat timing of the hierarchy (`make check-flat`) has not been run on slice-route-8 and top-route-3; its
   last run (flat-1, on the earlier databases) failed, and it stays in `signoff/pending`.
 - The retransmission revision: `make eco-source` builds the patched copy, its benches pass at both levels
