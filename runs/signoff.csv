@@ -13,6 +13,23 @@ fmon_slice,setup_slack_ns,0.140214
 fmon_slice,synth_cells,18709
 fmon_slice,timed_endpoints,31084
 fmon_slice,wire_length_um,204162
+fmon_slice_eco,bench_latency_cycles,10
+fmon_slice_eco,bench_throughput_gbps,230.42
+fmon_slice_eco,cell_area_um2,3729.27
+fmon_slice_eco,core_area_um2,11615.2
+fmon_slice_eco,die_area_um2,12448
+fmon_slice_eco,eco_cells_added_or_moved,4
+fmon_slice_eco,eco_cells_resized,0
+fmon_slice_eco,eco_nets_rerouted,122
+fmon_slice_eco,excepted_endpoints,0
+fmon_slice_eco,exceptions,0
+fmon_slice_eco,hold_slack_ns,0.005646
+fmon_slice_eco,period_ns,1.111
+fmon_slice_eco,power_mw,79.4777
+fmon_slice_eco,setup_slack_ns,0.13915
+fmon_slice_eco,synth_cells,18377
+fmon_slice_eco,timed_endpoints,31084
+fmon_slice_eco,wire_length_um,204203
 fmon_top,bench_latency_cycles,10
 fmon_top,bench_throughput_gbps,230.42
 fmon_top,cell_area_um2,4531.83

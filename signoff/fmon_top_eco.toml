@@ -95,9 +95,10 @@ what = "unread_input"
 names = ["hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "no writable register has bits above 15"
 
-# nothing of the top may differ from the base top as it stands
+# Nothing of the top may differ from the base top as it stands. The start is the base's DEF, because
+# sign-off does not compare a database with a copy of itself.
 [frozen]
-start = "$top/6_final.odb"
+start = "$top/6_final.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
 reason = "the top is frozen for the retransmission ECO, which changes only the slice"
