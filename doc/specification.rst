@@ -1113,14 +1113,39 @@ way, for a path of a few micrometres, so any skew left there costs slack only. `
 edge and reaches only the north region. Both trees are built for the slow corner.
 
 The top's distribution is a trunk of buffers down the column of the slices' clock pins, one in each
-channel, and each trunk buffer feeds its slice's pin through a chain of hops and its link's registers
-through a chain of delays, set at global route on the routes' estimate. The detailed routes move the
-slices' flops from -9 to -66 ps around the top's mean at SS (top-route-3), so the chains do not hold the
-balance that they were set for. Hold is therefore repaired on the extracted routes in a stage of its own,
-with a margin of 10 ps, placing only the new buffers and routing only their nets, then slew is repaired in
-the same way, and the last few picoseconds of hold are taken by cell flavour. A distribution whose delay to each slice does not depend on the
-router (a tree symmetric along the stack on a wide rule, routed before the signal nets and held) is not yet
-built.
+channel. Each trunk buffer feeds its slice's pin and its link's tree, and the root feeds the north region's
+tree, each through a delay chain ahead of the branch's head buffer. A chain has hops first, LVT BUFx16f
+cells that each drive a wire across the die on the channel's row (an interior hop takes 33 to 35 ps at FF
+and 46 ps at SS), and then LVT BUFx2 cells at the head (about 11 ps at FF and 19 ps at SS). A hop grows by
+1.4 from FF to SS and a small buffer by 1.8, so the two counts are set from both corners. The chains are
+set first at global route on the routes' estimate. The detailed routes move the branches from that
+balance, the slices' flops from -9 to -66 ps around the top's mean at SS in top-route-3, so the chains are
+set again on the extracted routes, in two rounds, against the north region's flops, from which the port
+budgets count. In each round only the end of a chain that changes is built again, its new cells are
+legalized with every other cell locked, and only their nets are routed again. A branch within 4 ps at FF
+and 6 ps at SS is left to the flavours. The hold fix then sets the chains' cells by flavour (LVT, RVT or
+SLVT, which share one footprint), each swap measured on the branch's own pin, so that no wire moves.
+Hold and slew are repaired after that on the extracted routes, and those stages route only the nets of
+the buffers that they add.
+
+The distribution must hold each slice's flops (its pin's arrival plus the mean of the view's clock tree
+path) and each link's registers within 5 ps of the north region's flops at FF, and within 10 ps at SS,
+with extracted parasitics. The number comes from the ports. The top's minimum input delay is 0 against the
+top's mean, and the slice closes hold at a minimum input delay of 0 against its own clock, so a late slice
+has only the top's port buffer and wire for the ingress and credit inputs, about 12 ps at FF, against the
+8 ps of hold uncertainty. A spread of 5 ps at FF leaves that to the hold repair, whose margin is 10 ps. At SS
+a chain cannot follow FF exactly, because the hops and the small buffers scale differently from the trunk's
+wire, and hold has more room there. The flow's reports print each branch at both corners (FIGURE clock
+slice and FIGURE branch lines), and the flat check measures the port registers against the 5% window.
+Top-route-4 does not meet it: the slices' flops lie from -11.6 to +5.4 ps at FF and from -8.4 to +18.8 ps
+at SS, and the links' registers from -5.4 to +1.0 ps and from -2.6 to +7.4 ps. The trunk has no spacing
+rule, and the hold fix's routes beside its first segment took 6 fF of coupling from it and moved every
+slice by 8.5 ps after the chains were set.
+
+A tree symmetric along the stack, with equal branches to each slice on a wide rule, routed before the
+signal nets and held, would not depend on the router at all. It was built through global route and its
+own clock routes (within 2.8 ps at the slices' pins), but its detailed route did not finish, and it is not
+part of the flow (*fmon_top routing runs*, route 4).
 
 Power
 =====

@@ -125,7 +125,7 @@ top-global-place: $(TOP_FLOW)/3_1_global_place.odb
 top-place: $(TOP_FLOW)/3_2_detail_place.odb
 
 # clock trees of both clocks, with setup and hold repair in func mode and hold repair in shift mode
-.PHONY: top-cts top-global-route top-route top-eco top-hold-fix top-final
+.PHONY: top-cts top-global-route top-route top-clock-fix top-hold-fix top-final
 $(TOP_FLOW)/4_cts.inputs: $(TOP_FLOW)/3_2_detail_place.odb flow/fmon_top/cts.tcl flow/fmon_top/clock_report.tcl \
     flow/fmon_top/clock_balance.tcl flow/fmon_top/shift_hold.tcl $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
 	$(top_inputs_hash)
@@ -150,43 +150,47 @@ $(TOP_FLOW)/5_2_detail_route.inputs: $(TOP_FLOW)/5_1_global_route.odb flow/fmon_
 $(TOP_FLOW)/5_2_detail_route.odb: $(TOP_FLOW)/5_2_detail_route.inputs
 	$(call top_session,flow/fmon_top/detail_route.tcl,5_2_detail_route)
 
-# The chains set again on the extracted routes, hold and setup repaired, the touched nets routed
-# again. Not yet part of the chain to GDS: its detailed route did not converge (top-route-2).
-$(TOP_FLOW)/5_3_eco.inputs: $(TOP_FLOW)/5_2_detail_route.odb flow/fmon_top/eco.tcl flow/fmon_top/clock_report.tcl \
-    flow/fmon_top/clock_balance.tcl $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
-	$(top_inputs_hash)
-
-$(TOP_FLOW)/5_3_eco.odb: $(TOP_FLOW)/5_3_eco.inputs
-	$(call top_session,flow/fmon_top/eco.tcl,5_3_eco)
-
 top-global-route: $(TOP_FLOW)/5_1_global_route.odb
 top-route: $(TOP_FLOW)/5_2_detail_route.odb
-top-eco: $(TOP_FLOW)/5_3_eco.odb
+
+# The delay chains set again on the extracted routes against the north region's flops, in two rounds:
+# only the chains' new cells are placed and only their nets routed again.
+$(TOP_FLOW)/5_3_clock_fix.inputs: $(TOP_FLOW)/5_2_detail_route.odb flow/fmon_top/clock_fix.tcl flow/fmon_top/extract.tcl \
+    flow/fmon_top/clock_balance.tcl flow/fmon_top/chain_fix.tcl flow/fmon_top/clock_report.tcl $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
+	$(top_inputs_hash)
+
+$(TOP_FLOW)/5_3_clock_fix.odb: $(TOP_FLOW)/5_3_clock_fix.inputs
+	$(call top_session,flow/fmon_top/extract.tcl,5_3_extract,EXTRACT_STAGE=5_2_detail_route)
+	$(call top_session,flow/fmon_top/clock_fix.tcl,5_3_clock_fix_1,CLOCK_FIX_IN=5_2_detail_route CLOCK_FIX_OUT=5_3_clock_fix_1)
+	$(call top_session,flow/fmon_top/extract.tcl,5_3_extract_1,EXTRACT_STAGE=5_3_clock_fix_1)
+	$(call top_session,flow/fmon_top/clock_fix.tcl,5_3_clock_fix,CLOCK_FIX_IN=5_3_clock_fix_1 CLOCK_FIX_OUT=5_3_clock_fix)
+
+top-clock-fix: $(TOP_FLOW)/5_3_clock_fix.odb
 
 # hold repaired on the extracted routes: only the new buffers are placed and only their nets routed
-$(TOP_FLOW)/5_3_hold_fix.inputs: $(TOP_FLOW)/5_2_detail_route.odb flow/fmon_top/hold_fix.tcl flow/fmon_top/extract.tcl flow/fmon_top/clock_report.tcl \
-    $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
+$(TOP_FLOW)/5_4_hold_fix.inputs: $(TOP_FLOW)/5_3_clock_fix.odb flow/fmon_top/hold_fix.tcl flow/fmon_top/extract.tcl flow/fmon_top/clock_report.tcl \
+    flow/fmon_top/clock_balance.tcl flow/fmon_top/chain_fix.tcl $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
 	$(top_inputs_hash)
 
-$(TOP_FLOW)/5_3_hold_fix.odb: $(TOP_FLOW)/5_3_hold_fix.inputs
-	$(call top_session,flow/fmon_top/extract.tcl,5_3_extract,EXTRACT_STAGE=5_2_detail_route)
-	$(call top_session,flow/fmon_top/hold_fix.tcl,5_3_hold_fix)
+$(TOP_FLOW)/5_4_hold_fix.odb: $(TOP_FLOW)/5_4_hold_fix.inputs
+	$(call top_session,flow/fmon_top/extract.tcl,5_4_extract,EXTRACT_STAGE=5_3_clock_fix)
+	$(call top_session,flow/fmon_top/hold_fix.tcl,5_4_hold_fix)
 
-top-hold-fix: $(TOP_FLOW)/5_3_hold_fix.odb
+top-hold-fix: $(TOP_FLOW)/5_4_hold_fix.odb
 
 # slew repaired on the extracted routes of the hold fix, in the same way
-$(TOP_FLOW)/5_4_slew_fix.inputs: $(TOP_FLOW)/5_3_hold_fix.odb flow/fmon_top/slew_fix.tcl flow/fmon_top/extract.tcl flow/fmon_top/clock_report.tcl \
+$(TOP_FLOW)/5_5_slew_fix.inputs: $(TOP_FLOW)/5_4_hold_fix.odb flow/fmon_top/slew_fix.tcl flow/fmon_top/extract.tcl flow/fmon_top/clock_report.tcl \
     $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
 	$(top_inputs_hash)
 
-$(TOP_FLOW)/5_4_slew_fix.odb: $(TOP_FLOW)/5_4_slew_fix.inputs
-	$(call top_session,flow/fmon_top/extract.tcl,5_4_extract,EXTRACT_STAGE=5_3_hold_fix)
-	$(call top_session,flow/fmon_top/slew_fix.tcl,5_4_slew_fix)
+$(TOP_FLOW)/5_5_slew_fix.odb: $(TOP_FLOW)/5_5_slew_fix.inputs
+	$(call top_session,flow/fmon_top/extract.tcl,5_5_extract,EXTRACT_STAGE=5_4_hold_fix)
+	$(call top_session,flow/fmon_top/slew_fix.tcl,5_5_slew_fix)
 
 # final database, DEF, netlist and parasitics, then the reports of both modes with extracted parasitics
-$(TOP_FLOW)/6_final.inputs: $(TOP_FLOW)/5_4_slew_fix.odb flow/fmon_top/finish.tcl flow/fmon_top/hold_swap.tcl flow/fmon_top/final_report.tcl \
-    flow/fmon_top/figures.tcl flow/fmon_top/clock_report.tcl flow/fmon_top/tracks.tcl flow/fmon_top/image.py \
-    $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
+$(TOP_FLOW)/6_final.inputs: $(TOP_FLOW)/5_5_slew_fix.odb flow/fmon_top/finish.tcl flow/fmon_top/hold_swap.tcl flow/fmon_top/final_report.tcl \
+    flow/fmon_top/figures.tcl flow/fmon_top/clock_report.tcl flow/fmon_top/clock_balance.tcl flow/fmon_top/chain_fix.tcl \
+    flow/fmon_top/tracks.tcl flow/fmon_top/image.py $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
 	$(top_inputs_hash)
 
 $(TOP_FLOW)/6_final.odb: $(TOP_FLOW)/6_final.inputs

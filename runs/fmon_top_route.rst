@@ -203,6 +203,101 @@ SIGNOFF OPEN, with 28 checks passed and electrical open, its slew misses listed 
    power      652.1 mW at the workload, TT
    SIGNOFF OPEN fmon_top (not signed off): 28 passed; open: electrical
 
+Route 4
+-------
+
+Route 4 (top-route-4, 2026-12-26) kept route 3 up to its detailed route, whose inputs had not changed,
+and replaced the stages after it. Route 3 had left the slices' flops from -9.4 to -65.8 ps around the
+top's mean at SS and the links from -80 ps, which the hold fix then covered with buffers on the
+link-to-counter nets. The new stage ``5_3_clock_fix`` sets the delay chains again on the extracted routes
+against the north region's flops, in two rounds, each of which extracts in a session of its own, rebuilds
+only the end of a chain that changes, legalizes its new cells with every other cell locked and routes only
+their nets. The hold fix (now ``5_4_hold_fix``) first sets the chains' cells by flavour, and the final
+stage does that once more on the final routes, before the data cells' flavours.
+
+A first trial of the clock fix (in build/exp/cfix) took each branch's own mean hop as the step of a new
+hop. A branch's first hop drives only half a crossing, so branches with one or two hops gave steps of 17 to
+20 ps at FF where a new interior hop takes 33 to 35 ps, and the slices came out 75 ps late. The step is now
+the median of all interior hops (34.5 ps at FF and 46.3 ps at SS in the first round). That trial also
+found that the legalizer kept a new cell that took a destroyed cell's name locked, because the list of new
+cells was taken by name; the new cells are now collected as they are made.
+
+.. list-table:: Branches of clk against the north region's flops, top-route-4 (ps)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - step
+     - slices FF
+     - slices SS
+     - links FF
+     - links SS
+   * - detailed route (as route 3)
+     - -55.2 to -13.7
+     - -69.0 to -12.6
+     - -61.1 to -31.1
+     - -81.9 to -44.4
+   * - clock fix, round 1 (16 chains, 106 cells, 122 nets)
+     - -12.3 to +12.5
+     - -10.7 to +18.2
+     - -6.6 to +16.5
+     - -9.4 to +21.7
+   * - clock fix, round 2 (8 chains, 6 cells, 14 nets), then flavours (18 cells)
+     - -8.3 to +6.2
+     - -11.0 to +12.8
+     - -3.5 to +3.7
+     - -3.0 to +3.5
+   * - flavours on the final routes (24 cells)
+     - -11.6 to +5.4
+     - -8.4 to +18.8
+     - -5.4 to +1.0
+     - -2.6 to +7.4
+
+Between the third and the last line, after the hold and slew fixes, the slices lay -16.9 to +3.3 ps at FF
+and -14.9 to +2.2 ps at SS from the top's mean (the final stage's first report).
+
+The second round's predictions held to a few picoseconds where only small buffers changed, but missed by
+10 to 18 ps where a hop was added or taken away, because the last hop's new wire to the head is routed
+anew. The hold fix then moved every branch below the top of the trunk by about 8.5 ps, without touching a
+clock net: the coupling of ``clk_trunk_7_out``, the trunk's first segment, fell from 14.1 to 8.0 fF when the
+hold fix routed its neighbours again (its total capacitance from 21.9 to 16.0 fF). The trunk runs without
+a spacing rule, so its delay still depends on what the router lays beside it, and the flavours on the final
+routes can take back only part of that, because most chains have few cells left to swap. The distribution
+therefore misses the 5 ps at FF that the specification asks of it, by up to 6.6 ps (slice 1), and the 10 ps at SS by up to 8.8 ps (slice 1), and the hold
+repair covers the rest.
+
+Hold on the extracted routes of the clock fix was -17.2 ps at FF on 1,260 endpoints with the 10 ps margin,
+now mostly the slices' ingress inputs, since the slices no longer lie 30 to 50 ps before the top's mean.
+The hold fix added 1,283 cells (1,034 hold buffers by the resizer's count) and routed 2,564 nets again with
+no marker. Its incremental global route now has M8 as its top layer with no capacity, as the global route
+stage has: in route 3 it kept the detailed router's M7, with which the global router takes every slice as
+closed, and the nets that cross a slice went round its end on M2 and M3 at two and a half times the length,
+which were the 12 slew misses of route 3. The slew fix found 4 slew violations, resized one cell, added 6
+buffers on 3 nets and found no net that goes round a slice. With nothing to repair it no longer runs the
+router. The final flavour pass swapped 24 chain cells and two data cells.
+
+.. list-table:: Stages after the detailed route, top-route-4 (8 threads)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - stage
+     - minutes
+     - result
+   * - clock fix, two rounds with their extractions
+     - 66
+     - 0 markers in each round
+   * - hold fix with its extraction
+     - 34
+     - hold -17.2 ps before, 0 markers
+   * - slew fix with its extraction
+     - 33
+     - 6 buffers, 0 markers
+   * - final database, flavours, reports, GDS
+     - 7
+     - setup +125.4 ps at SS, hold +3.6 ps at FF and +17.8 ps at SS
+
+Each incremental detailed route takes 30 minutes however few nets change, since the router's passes cover
+the whole die.
+
 Runs
 ----
 

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-read_db $flow_out/5_4_slew_fix.odb
+read_db $flow_out/5_5_slew_fix.odb
 global_connect
 
 # final views, written before extraction, which drops the router's patches

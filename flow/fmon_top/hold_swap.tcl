@@ -1,6 +1,17 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_report.tcl
+source [file dirname [info script]]/clock_balance.tcl
+source [file dirname [info script]]/chain_fix.tcl
 load_clocked $flow_out/6_final.odb $flow_out/6_final.spef
 set block [ord::get_db_block]
+
+# The stages after the clock fix route only their own nets, but those pass beside the trunk, whose
+# coupling changed by 6 fF in top-route-4 and moved every slice by 8 ps. So the chains are set once
+# more by flavour on the final routes, before any data cell is swapped.
+report_slice_clocks
+puts "FIGURE chain cells swapped on the final routes: [trim_flavours clk_north]"
+report_branches
+report_slice_clocks
 
 # Hold by threshold voltage, with extracted parasitics
 # A cell of another flavour has the same outline and pins, and differs only in its implant layers,

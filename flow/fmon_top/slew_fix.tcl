@@ -1,9 +1,9 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_report.tcl
 set ::clock_tree_built 1
-read_db $flow_out/5_3_hold_fix.odb
+read_db $flow_out/5_4_hold_fix.odb
 set block [ord::get_db_block]
-set reports $flow_out/reports/5_4_slew_fix
+set reports $flow_out/reports/5_5_slew_fix
 file mkdir $reports
 
 # The parasitics were extracted in a session of their own, because extraction drops the router's
@@ -15,7 +15,7 @@ create_clock -name clk -period 1111 [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_out/5_3_hold_fix.spef
+  read_spef -corner $corner $flow_out/5_4_hold_fix.spef
 }
 read_constraints func
 puts "routed, before the slew fix"
@@ -42,10 +42,17 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [net_pins $net]
 }
 
-# Some nets that the hold fix routed again came out long enough to break the slew limit at the hold
-# buffers that they feed (up to 501 ps against 320 at SS). Slew and capacitance are repaired on the
-# extracted routes, and only the new buffers are legalized, as in the hold fix.
+# Slew and capacitance are repaired on the extracted routes, and only the new buffers are legalized,
+# as in the hold fix. Note that repair_design finds a miss on the extracted route but buffers by its
+# own estimate of the net's length, so a net that the router took the long way round stays as it is.
 remove_fillers
+
+# The database keeps the detailed router's top layer, M7, with which the global router takes each
+# slice as closed on every layer. M8 is made the top layer with no capacity, as in global route, so
+# that new nets cross the slices on M7.
+set_routing_layers -signal M2-M8 -clock M4-M8
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M8 1.0
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10 -verbose
 set added {}
@@ -81,6 +88,53 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental
 
+# A net that an earlier ECO routed with the slices closed goes round the end of the slice that it
+# crosses, on M2 and M3 at two and a half times the length (19 nets after the hold fix of top-route-3,
+# 12 of them over the slew limit). The incremental route skips a net whose pins did not change, so
+# the wires and guides of such nets are removed and the global router, which then routes only these,
+# is run once more.
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend slices [$inst getBBox]
+  }
+}
+set detours {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lappend ys [lindex [$iterm getAvgXY] 2]
+  }
+  if {[llength $ys] < 2} continue
+  set low [tcl::mathfunc::min {*}$ys]
+  set high [tcl::mathfunc::max {*}$ys]
+  set crossing 0
+  foreach box $slices {
+    if {$low < [$box yMin] && $high > [$box yMax]} {
+      set crossing 1
+    }
+  }
+  set layers {}
+  foreach guide [$net getGuides] {
+    lappend layers [[$guide getLayer] getName]
+  }
+  if {$crossing && "M7" ni $layers} {
+    lappend detours $net
+  }
+}
+foreach net $detours {
+  lappend touched [$net getName]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net clearGuides
+}
+if {[llength $detours]} {
+  global_route
+}
+puts "FIGURE slew fix: [llength $detours] nets routed again across a slice"
+
 set fill {}
 foreach flavour {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -91,29 +145,36 @@ filler_placement $fill
 global_connect
 check_legal "placement with fill after the slew fix"
 
-# A routed block's ECO route can stop with DRT-1231 on a pin without access point, on a net that was
-# not touched. That net's wires are destroyed too, and the route is run again.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# With nothing repaired the router is not run. A routed block's ECO route can stop with DRT-1231 on
+# a pin without access point, on a net that was not touched: that net's wires are destroyed too, and
+# the route is run again.
+set violations 0
 set rerouted $touched
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -drc_report_iter_step 5 -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt > 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
-    error "detailed route: $message"
+if {[llength $touched]} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log -drc_report_iter_step 5 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt > 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+      error "detailed route: $message"
+    }
+    regexp {^(.*)/([^/]+)$} $pin -> name term
+    set inst [$block findInst [string map {\\ {}} $name]]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 on $pin, whose instance is not found"
+    }
+    set net [[$inst findITerm $term] getNet]
+    puts "DRT-1231 on $pin: the wires of [$net getName] are routed again"
+    lappend rerouted [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  regexp {^(.*)/([^/]+)$} $pin -> name term
-  set inst [$block findInst [string map {\\ {}} $name]]
-  if {$inst eq "NULL"} {
-    error "DRT-1231 on $pin, whose instance is not found"
-  }
-  set net [[$inst findITerm $term] getNet]
-  puts "DRT-1231 on $pin: the wires of [$net getName] are routed again"
-  lappend rerouted [$net getName]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+  set drc [open $reports/route_drc.rpt]
+  set violations [regexp -all {violation type} [read $drc]]
+  close $drc
 }
 
 set unrouted {}
@@ -124,15 +185,12 @@ foreach net [$block getNets] {
     lappend unrouted [$net getName]
   }
 }
-set drc [open $reports/route_drc.rpt]
-set violations [regexp -all {violation type} [read $drc]]
-close $drc
 puts "FIGURE slew fix: [llength $added] buffers added, [llength [lsort -unique $rerouted]] nets routed again"
 puts "FIGURE routing violations after the slew fix $violations, nets without wires [llength $unrouted]"
 if {$violations || [llength $unrouted]} {
-  write_db $flow_out/5_4_slew_fix.failed.odb
+  write_db $flow_out/5_5_slew_fix.failed.odb
   error "$violations routing violations and [llength $unrouted] nets without wires ([lindex $unrouted 0])"
 }
 report_design_area
 
-write_db $flow_out/5_4_slew_fix.odb
+write_db $flow_out/5_5_slew_fix.odb
