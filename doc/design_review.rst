@@ -263,3 +263,65 @@ Later findings
        has its own 42 flops.
      - The link placement check of top-trial-4 (every link within its channel, link 0 from y = 82.08 to
        85.05 um)
+
+Closure findings
+================
+
+The first full pass through both flows and sign-off left misses that were traced to the causes below
+(C1 to C7). Each row names the run that now covers it, or says what is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - The top's clock distribution depended on the router: balanced at global route, its chains moved the
+       slices' flops from -9.6 to -65.7 ps around the top's mean after the detailed route (top-route-3),
+       which gave the top's hold misses and flat timing's.
+     - high
+     - The chains are set again on the extracted routes in two rounds, only the changed chain ends rebuilt
+       and routed, then by flavour in the hold fix and on the final routes (*Ailanthus-FMON specification*,
+       Clocking). The trunk still has no spacing rule, and the hold fix's routes beside it moved every slice
+       by 8.5 ps, so the 5 ps at FF is not met.
+     - top-route-4: slices -11.6 to +5.4 ps from the north region's flops at FF, links -5.4 to +1.0 ps;
+       open against the 5 ps
+   * - C2
+     - The slice carried 4,811 hold buffers (2,969 on scan hops, 936 at input ports, 850 functional, 56 at
+       memory pins), which put its utilization at 53.3%.
+     - medium
+     - Scan chains restitched leaf by leaf after the tree, and far clock gates given their own driver.
+     - slice-route-8: 2,817 hold buffers (461, 907, 1,391, 58), utilization 52.1%
+   * - C3
+     - The top's static IR drop was 2.31% on VDD and 3.72% on VSS, because the analysis draws each slice
+       pin's current at the pin's midpoint, 1.6 and 3.8 um from the nearest strap.
+     - high
+     - VSS and VDD M7 pairs either side of the pins' midpoint at 10.4 um pitch, with 4 x 7 cuts.
+     - top-route-3 and top-route-4 (run fmon_top): VDD 0.80%, VSS 0.75%
+   * - C4
+     - ``scan_enable`` was timed in neither mode (S7).
+     - medium
+     - Timed in shift mode at both levels.
+     - fmon_slice on slice-route-8: +6,362.5 ps; fmon_top on top-route-4: +5,628.0 ps at SS
+   * - C5
+     - Gate simulation of the top failed in the flow table's assertion guard.
+     - medium
+     - The assertions are armed by the first edge that sees reset (listed under RTL freeze).
+     - gatesim 24 of 24 in fmon_slice (slice-route-8) and fmon_top (top-route-4)
+   * - C6
+     - Flat timing failed hold by 54.0 ps at FF (flat-1) and 22.7 ps (flat-2), and a port-register window
+       by 90.2 ps (flat-1).
+     - high
+     - C1, and the hold fix on the extracted routes. Still open: the slice's views take their
+       clock-to-output from late, derated delays, so the top's hold repair misses the slices' outputs by
+       about 20 ps at SS.
+     - flat-3: windows met (28.0 ps of 55.6), hold -3.1 ps at FF and -4.0 ps at SS; open
+   * - C7
+     - CI took 21.7 to 22.2 minutes against its aim of 20.
+     - low
+     - The function checks and the layout checks run side by side.
+     - CI of 1eb6784: 12.6 minutes

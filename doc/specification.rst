@@ -1145,7 +1145,7 @@ slice by 8.5 ps after the chains were set.
 A tree symmetric along the stack, with equal branches to each slice on a wide rule, routed before the
 signal nets and held, would not depend on the router at all. It was built through global route and its
 own clock routes (within 2.8 ps at the slices' pins), but its detailed route did not finish, and it is not
-part of the flow (*fmon_top routing runs*, route 4).
+part of the flow (*fmon_top routing runs*, Symmetric tree trial).
 
 Power
 =====

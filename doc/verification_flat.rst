@@ -492,3 +492,64 @@ of 55.6 ps, which flat-1 missed at slice 2.
 The worst func hold endpoints are slice 5's ingress registers, whose clock arrives 18.5 ps after the
 hierarchy's mean at FF while the top's sign-off, which reads the slice through its view, passes. In shift
 mode the four misses at SS are at counter flops' SE pins, now that the scan enable is timed there.
+
+Run flat-3, on 26 December 2026 at 18:20, read the final files of slice-route-8 and top-route-4, whose
+chains were set again on the extracted routes. It fails with six problems, all on hold and all within
+4.0 ps. Setup passes everywhere, and every slice's port registers lie within 28.0 ps of the mean of all
+registers at SS (slice 1) and 18.2 ps at FF, inside the window of 55.6 ps.
+
+.. list-table:: flat-3, flat hierarchy (ps)
+   :header-rows: 1
+   :widths: 12 12 19 19 19 19
+
+   * - mode
+     - corner
+     - setup WNS
+     - hold WNS
+     - hold TNS
+     - hold failing endpoints
+   * - func
+     - SS
+     - +109.6
+     - -4.0
+     - -6.2
+     - 3
+   * - func
+     - TT
+     - +247.7
+     - -0.1
+     - -0.1
+     - 1
+   * - func
+     - FF
+     - +317.7
+     - -3.1
+     - -118.1
+     - 113
+   * - shift
+     - SS
+     - +5,616.7
+     - -4.0
+     - -6.2
+     - 3
+   * - shift
+     - TT
+     - +5,974.1
+     - -0.1
+     - -0.1
+     - 1
+   * - shift
+     - FF
+     - +6,159.5
+     - -3.1
+     - -118.1
+     - 113
+
+At FF the misses are ingress registers of slice 7, whose flops lie 5.5 ps after the north region's at FF
+and 6.8 ps after the mean of all registers. At SS and TT they are three event bits from slice 4 into link
+4's registers (``u_slice4/u_decision.event_packet`` to ``u_link4/event_pulse[0]``, -4.0 ps at SS). That
+path's launch and capture share the trunk only down to ``clk_trunk_4``, and below it the slice's chain and
+tree (445 ps early at SS) and the link's chain (528 ps late) lose 33.5 ps of pessimism that the common
+path does not give back. The top's own sign-off reads the same path through the slice's view and finds it
+met, so the difference lies in how the view carries the slice's clock-to-output. The shift-mode misses of
+flat-2 at the counters' SE pins are gone, since the flat mean and the top's mean now lie within 9 ps.

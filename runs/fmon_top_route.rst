@@ -203,6 +203,20 @@ SIGNOFF OPEN, with 28 checks passed and electrical open, its slew misses listed 
    power      652.1 mW at the workload, TT
    SIGNOFF OPEN fmon_top (not signed off): 28 passed; open: electrical
 
+Symmetric tree trial
+--------------------
+
+Between routes 3 and 4 a tree symmetric along the stack was tried in build/exp/clk, on the scripts kept on
+the branch top-clock-tree-wip: the trunk down the west strip to the stack's middle, equal branches to the
+quarter and pair points on M6 and M7 with a rule of 0.16 um width and 0.08 um spacing, a leaf beside each
+slice's pin, global routes written by the scripts, and every clock net routed in detail before the signal
+nets and held as special wires. In run top-clock-1 the clock's own detailed routes and extraction put the
+slices' pins within 2.8 ps of each other at SS and 2.7 ps at FF, but the north region's chain, set on the
+routes' estimate, came out 17 ps short at SS, so the slices' flops lay +15.8 to +18.6 ps from the top's mean
+at SS. The detailed route of the signal nets around the held clock stopped twice at 9 shorts on M2 in the
+north region, against signal pins, which ten passes did not mend, and the length balance on the clock's
+extracted routes did not finish. The trial ended there, and route 4 went back to the trunk of route 3.
+
 Route 4
 -------
 
@@ -298,6 +312,32 @@ router. The final flavour pass swapped 24 chain cells and two data cells.
 Each incremental detailed route takes 30 minutes however few nets change, since the router's passes cover
 the whole die.
 
+``signoff run signoff/fmon_top.toml -j 8 --record`` on the final database (run fmon_top, 2026-12-26,
+44 minutes) gave SIGNOFF PASS. A first run the same hour failed only because the pending row of route 3's
+slew misses no longer matched anything, and the row was taken out.
+
+::
+
+   slack      setup/func/SS  0.12536 ns, u_snapshot_cdc.index_q[6]$_DFFE_PP_/QN to u_snapshot_cdc.data[36]$_DFFE_PP_/D
+   slack      hold/func/FF   0.003641 ns, u_link5/event_pulse[10]$_DFF_P_/QN to u_counters5.event_q[10]$_DFF_P_/D
+   slack      hold/func/SS   0.017814 ns, u_slice4/event_packet to u_link4/event_pulse[0]$_DFF_P_/D
+   slack      output_hold/func/FF 0.042149 ns, u_counters5.ring_q[0][194]$_DFF_P_/QN to scan_out[9]
+   slack      setup/shift/SS 5.628 ns, scan_enable to u_slice2/scan_enable
+   electrical slew/func/SS 0 pins over; worst u_link6/slice_cfg_age_timeout[0]$_DFF_P_/SE 0.2651 ns (at most 0.32)
+   ir         drop/VDD 0.80386 % (at most 2), drop/VSS 0.75029 %
+   power      652.6 mW on the run test=workload, mode func, corner TT
+   SIGNOFF PASS fmon_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing on the same files (flat-3, *Ailanthus-FMON flat timing and port-register clocks*) still fails
+hold by 3.1 ps at FF and 4.0 ps at SS. The SS miss is the path that sign-off reports at +17.8 ps above. The
+slice's view carries one clock-to-output table an arc, and ``write_timing_model`` filled it from the slice
+session's late, derated delays (event_packet: 345 ps at SS into 1.4 fF, against 309 ps from the slice's pin
+to the output in the flat session's early path). Even with the top's early derate of 0.95 on that arc, the
+view reads about 19 ps later than the flat path, which is close to the 21.8 ps between the two readings;
+this comes from the figures and was not traced arc by arc. So hold through the slices' outputs is
+optimistic at the top. The views are to be written from the slice's constraints without their derates, so
+that the top's own derates give the early and late delays, and the top is then to be built again on them.
+
 Runs
 ----
 
@@ -325,3 +365,8 @@ Runs
      - +95.7 ps
      - +3.6 ps
      - routed clean, GDS; hold, IR and gate simulation pass in sign-off, 12 slew pins over
+   * - top-route-4
+     - chains set again on the extracted routes, flavours in the hold fix and on the final routes, M7 open in the ECO routes
+     - +125.4 ps
+     - +3.6 ps
+     - routed clean, GDS; SIGNOFF PASS; flat hold -3.1 ps at FF and -4.0 ps at SS

@@ -19,3 +19,4 @@ top-route-1,2026-12-26,9050ce7,fmon_top,detailed route (stopped),70.6,0.0,0.3,0,
 top-route-2,2026-12-26,4c62db9,fmon_top,GDS and full sign-off run,26.6,0.0,-54.0,0,0,4571.5,supply stacks two cuts wide; chains unbalanced by routing from scratch after the balance; 617 hold endpoints at FF
 slice-route-8,2026-12-26,d1ed805,fmon_slice,GDS and full sign-off run (PASS),140.2,0.0,6.2,0,0,3729.3,chains restitched leaf by leaf; far clock gates given their own driver; 2817 hold buffers (4811); utilization 52.1%; one router marker against the keep-out left to DRC
 top-route-3,2026-12-26,01ed48f,fmon_top,GDS and full sign-off run (OPEN: slew),95.8,0.0,3.6,0,0,4531.8,views of slice-route-8; supply pairs at the slices' pin midpoint; hold repaired on the extracted routes (296 buffers and 563 nets) then slew (9 buffers and 14 nets) and by flavour (7 cells); 12 slew pins over the limit
+top-route-4,2026-12-26,10d7def,fmon_top,GDS and full sign-off run (PASS),125.4,0.0,3.6,0,0,4609.6,chains set again on the extracted routes in two rounds (112 cells) and by flavour (18 and 24 cells); 1283 hold-fix cells; slices -11.6 to +5.4 ps from the north region at FF; flat hold -3.1 ps FF and -4.0 ps SS

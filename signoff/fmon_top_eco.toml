@@ -44,15 +44,15 @@ reason = "the top's own chains are inserted after synthesis; the slice chains ar
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.stage1_q"]
-modes = ["func"]
-reason = "raw core reset, asynchronous at the pin, into its two-flop synchronizer"
+modes = ["func", "shift"]
+reason = "raw core reset, asynchronous at the pin, into its two-flop synchronizer; shift mode leaves the scan enable free, so the path is seen there too"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_fabric_reset_sync.stage1_q"]
-modes = ["func"]
-reason = "raw fabric reset, asynchronous at the pin, into its two-flop synchronizer"
+modes = ["func", "shift"]
+reason = "raw fabric reset, asynchronous at the pin, into its two-flop synchronizer; shift mode leaves the scan enable free, so the path is seen there too"
 
 [[crossing]]
 scheme = "synchroniser"
