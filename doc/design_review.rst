@@ -316,9 +316,9 @@ The first full pass through both flows and sign-off left misses that were traced
      - Flat timing failed hold by 54.0 ps at FF (flat-1) and 22.7 ps (flat-2), and a port-register window
        by 90.2 ps (flat-1).
      - high
-     - C1, and the hold fix on the extracted routes. Still open: the slice's views take their
-       clock-to-output from late, derated delays, so the top's hold repair misses the slices' outputs by
-       about 20 ps at SS.
+     - C1, and the hold fix on the extracted routes. Still open: the slice's views carry its arcs and
+       checks without its derates, so the top's hold repair reads the paths across the slices' edges 14 to
+       22 ps too well.
      - flat-3: windows met (28.0 ps of 55.6), hold -3.1 ps at FF and -4.0 ps at SS; open
    * - C7
      - CI took 21.7 to 22.2 minutes against its aim of 20.

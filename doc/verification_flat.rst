@@ -550,6 +550,7 @@ and 6.8 ps after the mean of all registers. At SS and TT they are three event bi
 4's registers (``u_slice4/u_decision.event_packet`` to ``u_link4/event_pulse[0]``, -4.0 ps at SS). That
 path's launch and capture share the trunk only down to ``clk_trunk_4``, and below it the slice's chain and
 tree (445 ps early at SS) and the link's chain (528 ps late) lose 33.5 ps of pessimism that the common
-path does not give back. The top's own sign-off reads the same path through the slice's view and finds it
-met, so the difference lies in how the view carries the slice's clock-to-output. The shift-mode misses of
-flat-2 at the counters' SE pins are gone, since the flat mean and the top's mean now lie within 9 ps.
+path does not give back. The top's own sign-off reads the same path through the slice's view at +17.8 ps,
+because the view's arcs and checks carry none of the slice's derates (*fmon_top routing runs*, route 4).
+The shift-mode misses of flat-2 at the counters' SE pins are gone, since the flat mean and the top's mean
+now lie within 9 ps.

@@ -417,6 +417,14 @@ path, into a clock gate's SE, has +6,362.5 ps at SS.
    goals     die_area_um2 12448 (at most 12500)
    SIGNOFF PASS fmon_slice: 28 passed
 
+``signoff run signoff/fmon_slice.toml --release -j 3`` on the same database (run release_fmon_slice,
+2026-12-26, 22 minutes, with the row of runs/signoff.csv compared as well) passed the release bars too, with
+the same figures:
+
+::
+
+   SIGNOFF PASS fmon_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Sign-off of route 7
 -------------------
 

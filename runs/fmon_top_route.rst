@@ -329,14 +329,18 @@ slew misses no longer matched anything, and the row was taken out.
    SIGNOFF PASS fmon_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Flat timing on the same files (flat-3, *Ailanthus-FMON flat timing and port-register clocks*) still fails
-hold by 3.1 ps at FF and 4.0 ps at SS. The SS miss is the path that sign-off reports at +17.8 ps above. The
-slice's view carries one clock-to-output table an arc, and ``write_timing_model`` filled it from the slice
-session's late, derated delays (event_packet: 345 ps at SS into 1.4 fF, against 309 ps from the slice's pin
-to the output in the flat session's early path). Even with the top's early derate of 0.95 on that arc, the
-view reads about 19 ps later than the flat path, which is close to the 21.8 ps between the two readings;
-this comes from the figures and was not traced arc by arc. So hold through the slices' outputs is
-optimistic at the top. The views are to be written from the slice's constraints without their derates, so
-that the top's own derates give the early and late delays, and the top is then to be built again on them.
+hold by 3.1 ps at FF and 4.0 ps at SS, on paths that cross a slice's edge. The SS miss is the path that
+sign-off reports at +17.8 ps above, and the worst FF miss (``ingress7_tdata[96]``) reads +11.0 ps at the top.
+A trial in build/exp/views_s4 measured why. ``write_timing_model`` takes no derate into the views: views
+written from the slice's constraints without their four global derates are byte for byte the flow's views.
+Each output arc has one table, filled from the late delays without derate (event_packet: 344.9 ps at SS
+into 1.4 fF, against 326.1 ps early), and the top's early derate of 0.95 on it still leaves the slice's
+clock-to-output 17.6 ps later than the flat path. The input hold checks are the slice's underated ones
+(ingress_tdata[96]: 84.8 ps at FF, 95.7 ps with the slice's derates), and the top derates no library check,
+so the slice's own variation margin of 11 ps at FF and 20 ps at SS is lost at the top. Hold through the
+slices' edges is therefore optimistic at the top by 14 to 22 ps, and setup there by 28 to 38 ps, which flat
+timing still meets. The top's constraints are to derate the slice's arcs and checks by those amounts, or its
+hold repair is to read flat timing's boundary paths, before the top is built again.
 
 Runs
 ----

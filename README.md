@@ -48,9 +48,10 @@ now cross the slices on M7 instead of going round them, which had put 12 hold bu
 in top-route-3. The top's delay chains are set again on the extracted routes, which brought the slices from
 -52.8..-11.2 ps around the north region's flops at FF to -11.6..+5.4 ps. Flat timing of the hierarchy
 (run flat-3) passes setup and the port-register windows and fails hold by 3.1 ps at FF (slice 7's ingress
-registers) and 4.0 ps at SS (slice 4's event outputs into link 4). The SS miss is a path that the top's
-sign-off reads at +17.8 ps through the slice's view, whose clock-to-output is written from late, derated
-delays, so hold through the slices' outputs is optimistic at the top (runs/fmon_top_route.rst, route 4).
+registers) and 4.0 ps at SS (slice 4's event outputs into link 4). Both are paths across a slice's edge that
+the top's sign-off reads at +17.8 and +11.0 ps through the slice's views, because `write_timing_model`
+writes the slice's arcs and checks without its derates, so hold across the slices' edges is 14 to 22 ps
+optimistic at the top (runs/fmon_top_route.rst, route 4).
 The records are runs/fmon_slice_route.rst, runs/fmon_top_route.rst, runs/fmon_slice_eco.rst and
 doc/verification_flat.rst.
 
@@ -66,9 +67,9 @@ insertion at port registers.
 Open:
 
 - Flat timing (`make check-flat`, run flat-3) fails hold by 3.1 ps at FF and 4.0 ps at SS and stays in
-  `signoff/pending`. Two causes are found and not yet fixed: the slice's views take their clock-to-output
-  from late, derated delays, so the top's hold repair does not see the slices' outputs as they are, and the
-  trunk, routed without a spacing rule, moved every slice by 8.5 ps when the hold fix routed beside it,
+  `signoff/pending`. Two causes are found and not yet fixed: the slice's views carry its arcs and checks
+  without its derates, so the top's hold repair sees the paths across the slices' edges 14 to 22 ps too
+  well, and the trunk, routed without a spacing rule, moved every slice by 8.5 ps when the hold fix routed beside it,
   after the chains had been set. The distribution thus misses the 5 ps at FF that the specification asks of
   it (-11.6 to +5.4 ps in top-route-4). A tree symmetric along the stack, routed first and held, was tried
   through global route (branch top-clock-tree-wip) and is not part of the flow.
@@ -77,8 +78,10 @@ Open:
   top-route-4 restarted from route 3's detailed route).
 - The retransmission revision: its slice is SIGNOFF OPEN (slice-eco-2, the equivalence of 30 flow-hash
   registers open with a pending row whose reason starts with `tool:`, `make slice-eco-prove` in its place).
-  The top around it (`signoff/fmon_top_eco.toml`), the hand-off sets of both revisions (`make handoff`) and
-  release 1.0 are not done.
+  The top around it (`signoff/fmon_top_eco.toml`) and the hand-off sets of both revisions (`make handoff`)
+  are not done.
+- Release 1.0: the slice passes `signoff run --release` (run release_fmon_slice on slice-route-8); the
+  top's release run has not been made, and the flat timing miss above stands against a release.
 
 `make signoff` rebuilds both levels and runs all of it; it fails until every level says SIGNOFF PASS and
 every own script passes. Weaknesses found by reasoning and not yet tested are listed in
