@@ -155,11 +155,12 @@ $(ECO_SLICE_VIEW_FILES) &: $(ECO_SLICE_VIEWS)/views.inputs
 slice-eco: $(ECO_SLICE)/6_final.gds $(ECO_SLICE_VIEW_FILES)
 	cat $(ECO_SLICE)/reports/eco/final.txt
 
-# The top stays as built. Its database and DEF are copied, and its GDS is streamed again from the copy
-# with the ECO slice's GDS and abstract, since the technology file's LEF paths count from the DEF's
-# folder. Sign-off compares the copy with the base top.
+# The top stays as built. Its database, DEF, netlist and SPEF are copied, and its GDS is streamed again
+# from the copy with the ECO slice's GDS and abstract, since the technology file's LEF paths count from
+# the DEF's folder. Sign-off compares the copy with the base top.
 TOP_ECO_BASE ?= build/flow/fmon_top
 ECO_TOP := build/eco/flow/fmon_top
+ECO_TOP_COPIES = $(addprefix $(TOP_ECO_BASE)/6_final.,odb def v spef)
 ECO_TOP_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(CURDIR)/$(ECO_SLICE_VIEWS)/fmon_slice.lef
 ECO_TOP_GDS_CELLS = $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(CURDIR)/$(ECO_SLICE)/6_final.gds
@@ -168,12 +169,12 @@ ECO_TOP_GDS_CELLS = $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)
 
 $(ECO_TOP)/6_final_gds.inputs: $(ECO_SLICE)/6_final.gds $(ECO_SLICE_VIEWS)/fmon_slice.lef mk/eco_flow.mk FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(TOP_ECO_BASE)/6_final.odb $(TOP_ECO_BASE)/6_final.def $(filter-out FORCE,$^) > $@.new
+	@sha256sum $(ECO_TOP_COPIES) $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final_gds.inputs
 	@mkdir -p $(ECO_TOP)/logs
-	cp $(TOP_ECO_BASE)/6_final.odb $(TOP_ECO_BASE)/6_final.def $(ECO_TOP)/
+	cp $(ECO_TOP_COPIES) $(ECO_TOP)/
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(ECO_TOP)/klayout.lyt --lef-files $(ECO_TOP_LEFS) --reference-dir $(ECO_TOP)
 	env GDS_ALLOW_EMPTY=fakeregfile_128x64 $(KLAYOUT) -zz -rd design_name=fmon_top -rd in_def=$(ECO_TOP)/6_final.def \

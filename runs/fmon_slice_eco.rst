@@ -225,3 +225,26 @@ Not met or not checked in slice-eco-2
   build, not the logs of synthesis and of the base's elaboration. Their results are those that the
   recorded inputs name, but the logs themselves are lost.
 - The top of the retransmission revision (signoff/fmon_top_eco.toml) was not run.
+
+Retransmission top on top-route-4
+---------------------------------
+
+The top of the retransmission revision is the base top of top-route-4, unchanged, with the slice of
+slice-eco-2 inside: ``make top-eco-gds`` copies the top's final files and streams its GDS again around the
+ECO slice's GDS. ``signoff run signoff/fmon_top_eco.toml -j 8 --record`` (run fmon_top_eco, 2026-12-26,
+50 minutes) gave SIGNOFF OPEN. A first run failed only on the raw resets' crossings in shift mode, whose
+entries named func mode alone in this configuration; they now name both modes, as in the base top's.
+
+::
+
+   slack      setup/func/SS  0.12536 ns, u_snapshot_cdc.index_q[6]$_DFFE_PP_/QN to u_snapshot_cdc.data[36]$_DFFE_PP_/D
+   slack      hold/func/SS   0.018287 ns, u_slice4/event_packet to u_link4/event_pulse[0]$_DFF_P_/D
+   slack      hold/func/FF   0.003641 ns, u_link5/event_pulse[10]$_DFF_P_/QN to u_counters5.event_q[10]$_DFF_P_/D
+   frozen     every kind and layer: 0 changes against the base top's DEF
+   goals      eco_top_changes 0 (at most 0), die_area_um2 1.2577e+05 (at most 1.35e+05)
+   levels     fmon_slice: build/signoff/fmon_slice_eco/report.json says OPEN [open: listed at the block's level]
+   SIGNOFF OPEN fmon_top_eco (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+The only open item is the slice's own open equivalence item, which the levels check carries up. Flat timing
+was not run on the retransmission revision, so the boundary hold misses of flat-3 on the base revision
+must be taken to stand for it too.

@@ -78,8 +78,9 @@ Open:
   top-route-4 restarted from route 3's detailed route).
 - The retransmission revision: its slice is SIGNOFF OPEN (slice-eco-2, the equivalence of 30 flow-hash
   registers open with a pending row whose reason starts with `tool:`, `make slice-eco-prove` in its place).
-  The top around it (`signoff/fmon_top_eco.toml`) and the hand-off sets of both revisions (`make handoff`)
-  are not done.
+  The top around it (run fmon_top_eco on top-route-4, frozen with 0 changes) is SIGNOFF OPEN with 29
+  checks passed, for the same item carried up by the levels check. The hand-off sets of both revisions
+  (`make handoff`) are not made yet.
 - Release 1.0: the slice passes `signoff run --release` (run release_fmon_slice on slice-route-8); the
   top's release run has not been made, and the flat timing miss above stands against a release.
 
