@@ -2,16 +2,21 @@
 Ailanthus-FMON integration
 ==========================
 
-The chip places ``fmon_top`` as one hard block of 170.532 x 735.210 um (top-route-2). It contains eight
-instances of the hardened partition ``fmon_slice`` (154.116 x 80.460 um, slice-route-7), stacked in R0 from
+The chip places ``fmon_top`` as one hard block of 171.126 x 734.940 um (top-route-4). It contains eight
+instances of the hardened partition ``fmon_slice`` (154.710 x 80.460 um, slice-route-8), stacked in R0 from
 ``u_slice0`` at the south, and the top level's own logic in a north region. The top routes on M1 to M7 and
 the slice on M1 to M6, so the chip routes over the block on M8 and above. The function behind the pins is
 given in *Ailanthus-FMON interface*, and the floorplan and clock plan in *Ailanthus-FMON specification*.
 
-The design is not signed off. The slice passes sign-off (run fmon_slice, on slice-route-7). The top's
-sign-off run (fmon_top, on top-route-2) fails on hold, static IR drop and gate simulation, and the
-misses are listed in ``signoff/pending``. The figures below come from those runs and from the layouts
-slice-route-7 and top-route-2, and they will change when both levels are built again.
+Both levels of the base revision pass sign-off, and flat timing of the two together still misses hold
+(see Views). The slice passes sign-off in run fmon_slice (on slice-route-8) and the
+top in run fmon_top (on top-route-4), both with the verdict SIGNOFF PASS. The retransmission revision is
+not signed off. Its slice (run fmon_slice_eco, on slice-eco-2) and its top (run fmon_top_eco, the top of
+top-route-4 around the slice of slice-eco-2) both end SIGNOFF OPEN. The equivalence check of the ECO
+slice leaves the next states of 30 flow-hash registers undecided, which ``signoff/pending`` lists as a tool
+row with the flow's BDD proof in its place, and the top's run carries that open item up through its check
+of the levels below. The other checks of both runs passed, apart from those that do not apply to them. The
+figures below come from these four runs, from the layouts and from the hand-off sets written from them.
 
 Views
 =====
@@ -20,11 +25,11 @@ Views
 ``build/handoff/base`` and the retransmission revision in ``build/handoff/retransmission``. It builds the
 layouts and views it needs through the flow's own targets. The timing reports are written by
 ``scripts/handoff_timing.tcl`` in one OpenROAD session per mode and corner, from the final database, its
-SPEF and the mode's constraints. The IR reports are taken from the sign-off run of each level, which
-``make signoff`` makes, and ``scripts/handoff_ir.py`` refuses a run that did not read the database of the
-set. A missing input stops the target. ``manifest.sha256`` lists every file of a set with its hash
-(``sha256sum -c`` checks it), and ``sources.sha256`` lists the databases, views and sign-off reports that
-the set was written from.
+SPEF and the mode's constraints. The IR reports are taken from the sign-off run of each level and
+revision, and ``scripts/handoff_ir.py`` refuses a run that did not read the database of the set. A missing
+input stops the target. ``manifest.sha256`` lists every file of a set with its hash (``sha256sum -c``
+checks it), and ``sources.sha256`` lists the databases, views and sign-off reports that the set was written
+from.
 
 .. list-table:: Hand-off set of one revision
    :header-rows: 1
@@ -59,18 +64,40 @@ the set was written from.
 
 No abstract or timing model of ``fmon_top`` itself is written. The chip times the block from the top's
 netlist and SPEF with the slice's Liberty views, and the top's timing reports are made that way, so the
-slices enter them only through their views. Timing of the whole hierarchy from both netlists is the
-project's flat check (run flat-1, *Ailanthus-FMON flat timing and port-register clocks*).
+slices enter them only through their views. Note that the views carry none of the slice's derates, so hold
+on paths across a slice's edge reads better through them than through both netlists. Timing of the whole
+hierarchy is the project's flat check, and its run flat-3 on slice-route-8 and top-route-4 misses hold by
+up to 3.1 ps at FF and 4.0 ps at SS on such paths (*Ailanthus-FMON flat timing and port-register clocks*).
 
 The project's constraints count the port budgets from the register nearest the mean clock arrival, which a
 procedure of the sign-off tools finds when the constraints are read. The hand-off constraints name that
-register as found in the set's layout at SS (in the base set from slice-route-7, ``u_checksum.s7_total[16]``
-for the slice in both modes, and from top-route-2, ``u_counters4.ring_q[0][207]`` for ``clk`` and
-``u_ahb_slave.timestamp_high_q[12]`` for ``hclk``), so they can be read without that procedure. At TT and FF
-the project's sessions pick other registers near the mean, and each timing report names the one of its
-session. Read at SS in place of the project's constraints, the hand-off constraints gave the same
-figures as the reports (slice +146.2 ps setup and +12.7 ps hold, top +26.9 ps and -44.4 ps, both in
-``func``, in the hand-off sessions on slice-route-7 and top-route-2).
+register as found in the set's layout at SS, so they can be read without that procedure. At TT and FF the
+project's sessions pick other registers near the mean, and each timing report names the one of its
+session.
+
+.. list-table:: Reference registers of the hand-off constraints, both modes
+   :header-rows: 1
+   :widths: 18 12 35 35
+
+   * - level
+     - clock
+     - base set
+     - retransmission set
+   * - ``fmon_slice``
+     - ``clk``
+     - ``u_delay_line.g_stage[5].u_register.q[208]`` (slice-route-8)
+     - ``u_egress.u_stage9.q[24]`` (slice-eco-2)
+   * - ``fmon_top``
+     - ``clk``
+     - ``u_counters7.ring_q[0][110]`` (top-route-4)
+     - the same (ECO top)
+   * - ``fmon_top``
+     - ``hclk``
+     - ``u_ahb_slave.timestamp_high_q[19]`` (top-route-4)
+     - the same (ECO top)
+
+Read at SS in place of the project's constraints, the hand-off constraints gave the same setup and hold
+figures as the set's reports for both levels in both modes, in both sets.
 
 .. list-table:: Revisions of each view
    :header-rows: 1
@@ -79,22 +106,25 @@ figures as the reports (slice +146.2 ps setup and +12.7 ps hold, top +26.9 ps an
    * - views
      - base revision
      - retransmission revision
-   * - slice views, netlist, SPEF
-     - slice-route-7
-     - the ECO on the routed base slice, not built yet
-   * - top GDS, netlist, SPEF
-     - top-route-2, with the views of slice-route-7
-     - the top with the ECO slice, not built yet
+   * - slice GDS, views, netlist, SPEF
+     - slice-route-8
+     - slice-eco-2, the ECO on slice-route-8
+   * - top GDS
+     - top-route-4, with the GDS of slice-route-8
+     - the ECO top, the layout of top-route-4 streamed again with the GDS of slice-eco-2
+   * - top netlist, SPEF
+     - top-route-4
+     - top-route-4, copied into the ECO top's folder
    * - IR reports
      - sign-off runs fmon_slice and fmon_top
-     - the sign-off runs of the ECO configurations, not run yet
+     - sign-off runs fmon_slice_eco and fmon_top_eco
    * - constraints
      - the same constraints, with each layout's reference registers
      - the same
 
 Every file of a set belongs to its revision. The two sets must not be mixed, because the top's timing in
-each set is computed with that set's slice views. Until the ECO's slice and top exist,
-``make handoff-retransmission`` stops at the first missing file with its name.
+each set is computed with that set's slice views. A missing file of the ECO's slice or top stops
+``make handoff-retransmission`` with its name.
 
 Revisions
 =========
@@ -107,15 +137,17 @@ retransmission revision. In both it leaves the way and
 the credit count unchanged and raises ``event_packet`` and ``event_behind``. The base revision is the one
 to use until the customer approves the change.
 
-The ECO changes the slice only, in the decision unit in cycle 7 of the pipeline, and adds or moves at most
-250 cells. The clock tree, the memory placement, the slice's outline and pins, and the top are frozen, so
-the slice's abstract keeps its pins and the top keeps its own cells and wires. The slice's timing models, its
-GDS and the top's GDS are new for the retransmission revision and must be taken from its own set.
+The ECO changes the slice only, in the decision unit in cycle 7 of the pipeline, and may add or move at
+most 250 cells. Run slice-eco-2 added 4 cells and removed 4. The clock tree, the memory placement, the
+slice's outline and pins, and the top are frozen, so the slice's abstract is the same file in both sets and
+the top keeps its own cells and wires (sign-off run fmon_top_eco found no change against top-route-4). The
+slice's GDS, timing models, netlist and SPEF and the top's GDS are new for the retransmission revision and
+must be taken from its own set.
 
 Pins
 ====
 
-.. list-table:: ``fmon_top`` pins (top-route-2)
+.. list-table:: ``fmon_top`` pins (top-route-4)
    :header-rows: 1
    :widths: 16 10 10 64
 
@@ -135,12 +167,12 @@ Pins
    * - north
      - M5
      - 113
-     - AHB-Lite, ``clk`` (x = 84.828 um), ``hclk`` (x = 47.436 um), ``rst_n``, ``hresetn``, ``scan_enable``,
+     - AHB-Lite, ``clk`` (x = 85.068 um), ``hclk`` (x = 47.580 um), ``rst_n``, ``hresetn``, ``scan_enable``,
        ``scan_in`` and ``scan_out``
 
 The stream pins connect straight to the slice pins through one port buffer in the strips beside the stack,
 with no register at the top. Inside the top each slice has its own pins on the same sides (290 west and 583
-east on M4, 60 north on M5, ``clk`` at x = 76.620 um, slice-route-7).
+east on M4, 60 north on M5, ``clk`` at x = 76.860 um, slice-route-8).
 
 Clocks
 ======
@@ -167,7 +199,7 @@ nets by 5% early and late and the memories by 10%. Both trees were built for SS.
 each slice pin early by the slice's own insertion delay, so that the slices' flops meet the top's
 registers. The insertion delays below are midway between the early and late arrivals.
 
-.. list-table:: Clock insertion delay of ``fmon_top`` (top-route-2 final report)
+.. list-table:: Clock insertion delay of ``fmon_top`` (top-route-4 final report)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -175,23 +207,23 @@ registers. The insertion delays below are midway between the early and late arri
      - SS
      - FF
    * - the top's own ``clk`` registers
-     - 648.3 to 759.8 ps, mean 747.2 ps
-     - 423.6 to 509.4 ps, mean 499.3 ps
+     - 701.9 to 717.1 ps, mean 708.3 ps
+     - 460.3 to 473.7 ps, mean 467.1 ps
    * - the eight slice ``clk`` pins
-     - 416.4 to 534.3 ps
-     - 281.9 to 373.8 ps
+     - 465.4 to 492.6 ps
+     - 316.6 to 333.6 ps
    * - the slices' flops, from the mean of the top's registers
-     - -84.2 to +33.7 ps
-     - -67.6 to +24.3 ps
+     - -8.6 to +18.6 ps
+     - -11.5 to +5.5 ps
    * - the ``hclk`` registers
-     - 95.5 to 102.7 ps, mean 100.5 ps
-     - 52.7 to 59.8 ps, mean 57.6 ps
+     - 93.9 to 102.3 ps, mean 98.7 ps
+     - 52.4 to 59.0 ps, mean 56.4 ps
 
-At TT the mean arrival is 591.0 ps for ``clk`` and 72.9 ps for ``hclk`` (sign-off run fmon_top). The
-spread of the slices' flops about the top's mean is the top's hold miss (see Port budgets), and the clock
-chains that set it are to be balanced again.
+At TT the mean arrival is 556.2 ps for ``clk`` and 71.5 ps for ``hclk`` (sign-off runs fmon_top and
+fmon_top_eco). The ECO top has the same tree, and the views of slice-eco-2 move the slices' flops by at
+most 0.2 ps.
 
-.. list-table:: ``clk`` pin of ``fmon_slice`` (Liberty views of slice-route-7)
+.. list-table:: ``clk`` pin of ``fmon_slice`` (Liberty views of slice-route-8)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -200,21 +232,22 @@ chains that set it are to be balanced again.
      - clock tree, rise
      - clock tree, fall
    * - ``fmon_slice_slow``
-     - 11.05 fF
-     - 217.5 to 275.7 ps
-     - 225.8 to 285.5 ps
+     - 11.24 fF
+     - 198.5 to 270.0 ps
+     - 209.3 to 276.3 ps
    * - ``fmon_slice_typical``
-     - 11.41 fF
-     - 163.3 to 206.2 ps
-     - 167.8 to 210.8 ps
+     - 11.60 fF
+     - 148.3 to 197.9 ps
+     - 151.8 to 202.4 ps
    * - ``fmon_slice_fast``
-     - 11.96 fF
-     - 132.1 to 167.4 ps
-     - 134.3 to 171.6 ps
+     - 12.15 fF
+     - 119.6 to 158.4 ps
+     - 120.9 to 163.4 ps
 
-The clock tree entries are the views' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The
-slice's port registers lie within 23.1 ps of the slice's mean arrival of 284.3 ps at SS, and within
-16.9 ps of 162.5 ps at FF (sign-off run fmon_slice).
+The clock tree entries are the views' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The views
+of slice-eco-2 differ from these by less than 0.01 fF and 0.2 ps. The slice's port registers lie within
+30.6 ps of the slice's mean arrival of 285.6 ps at SS, and within 19.3 ps of 161.8 ps at FF (sign-off run
+fmon_slice). In run fmon_slice_eco they lie within 30.7 ps of 285.8 ps and within 19.4 ps of 161.9 ps.
 
 Resets
 ======
@@ -250,9 +283,9 @@ Port budgets
 
 The budgets count from the mean clock arrival at the top's registers, not from the edge at the ``clk`` or
 ``hclk`` pin. A chip register that launches into the block or captures from it should therefore be clocked
-at about the block's mean insertion delay (747.2 ps at SS and 499.3 ps at FF for ``clk``, top-route-2), or
-the difference comes out of the budget. Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output is
-loaded with 5 fF in the constraints, and every minimum delay is 0.
+at about the block's mean insertion delay (708.3 ps at SS and 467.1 ps at FF for ``clk``, top-route-4, in
+both revisions), or the difference comes out of the budget. Every input is driven by ``BUFx2_ASAP7_75t_R``
+and every output is loaded with 5 fF in the constraints, and every minimum delay is 0.
 
 .. list-table:: Port budgets of ``fmon_top``
    :header-rows: 1
@@ -284,42 +317,51 @@ loaded with 5 fF in the constraints, and every minimum delay is 0.
      - asynchronous
 
 The top's ``func`` constraints hold ``scan_enable`` at 0, and in ``shift`` mode every port has 30% of the
-10 ns period. Sign-off reports the worst input and the worst output of the block in each mode and corner.
+10 ns period. Sign-off reports the worst output path of the block in each mode and corner. The worst input
+paths were found in sessions that read a set's database, SPEF and slice views with the project's
+constraints.
 
-.. list-table:: Worst port paths in ``func`` (sign-off run fmon_top, on top-route-2)
+.. list-table:: Worst port paths of ``fmon_top`` in ``func``
    :header-rows: 1
-   :widths: 30 16 54
+   :widths: 18 17 19 46
 
    * - check
-     - slack
+     - base (top-route-4)
+     - retransmission (ECO top)
      - path
    * - input setup, SS
-     - +26.9 ps
-     - ``ingress2_tvalid`` to the pin of ``u_slice2``
+     - +147.1 ps
+     - +147.1 ps
+     - ``scan_in[6]`` to the pin of ``u_slice0``
    * - output setup, SS
-     - +271.5 ps
-     - ``client2_tdata[254]``
+     - +300.9 ps
+     - +300.7 ps
+     - ``client1_tkeep[31]`` from the pin of ``u_slice1`` (sign-off runs fmon_top and fmon_top_eco)
+   * - input hold, FF
+     - +10.4 ps
+     - +9.9 ps
+     - ``ingress7_tdata[243]`` to the pin of ``u_slice7``
    * - output hold, FF
-     - -6.9 ps
-     - ``client3_tdata[176]``, with 539 of 4,701 outputs missing, all egress and client outputs of slice 3
+     - +42.1 ps
+     - +42.1 ps
+     - ``scan_out[9]`` from ``u_counters5.ring_q[0][194]`` (sign-off runs fmon_top and fmon_top_eco)
 
-The outputs of slice 3 change early because that slice's clock arrives 67.6 ps before the top's mean at FF
-(top-route-2). Until the top's clock is balanced again, the chip must give those outputs 6.9 ps more hold.
+No port path fails in either mode at any corner in either set.
 
 Supplies
 ========
 
-The supply pins of the top are its M7 straps, which run the full height of the die. ``VDD`` has 16
-straps 0.544 um wide at x = 7.828 + 10.8 n um (n = 0 to 15) and 8 short straps at x = 3.328 um, one beside
-each slice, and ``VSS`` has 16 straps at x = 2.428 + 10.8 n um (top-route-2). The pin list also holds the
-ends of the M1 and M2 rails on the west and east edges, which the sign-off IR analysis does not take as
-sources. The M7 straps join the slices' M6 straps (14 for ``VDD`` and 15 for ``VSS``, 0.288 um wide at a
-pitch of 5.4 um, slice-route-7). The supply is 0.7 V.
+The supply pins of the top are its M7 straps, which run the full height of the die. ``VDD`` has 17
+straps 0.544 um wide at x = 2.699 + 10.4 n um (n = 0 to 16), and ``VSS`` has 17 at x = 2.027 + 10.4 n um
+(top-route-4). The pin list also holds the ends of the M1 and M2 rails on the west and east edges, which
+the sign-off IR analysis does not take as sources. The M7 straps join the slices' M6 straps (14 for
+``VDD`` and 15 for ``VSS``, 0.288 um wide at a pitch of 5.4 um, slice-route-8). The supply is 0.7 V.
 
 The static IR drop is limited to 3% of the supply per rail for the whole block, shared as 1.0% in the slice
 and 2.0% at the top, because the drops add. What is left for the chip's grid up to the top's straps is the
 3% less both levels' drops. The figures below are the sign-off runs' worst drops, at the workload's power
-of 656.2 mW for the top (fmon_top) with the 79.95 mW of each slice (fmon_slice), at TT.
+of 652.6 mW for the top (fmon_top) with the 79.48 mW of each slice (fmon_slice), at TT. The runs of the
+retransmission revision (fmon_slice_eco and fmon_top_eco) gave the same power and the same drops.
 
 .. list-table:: Static IR drop and the drop left for the chip
    :header-rows: 1
@@ -331,20 +373,18 @@ of 656.2 mW for the top (fmon_top) with the 79.95 mW of each slice (fmon_slice),
      - both levels
      - left of 3% (21 mV)
    * - ``VDD``
-     - 0.92% (6.47 mV)
-     - 2.31% (16.2 mV)
-     - 3.23% (22.6 mV)
-     - none, 0.23% (1.6 mV) over
+     - 0.87% (6.09 mV)
+     - 0.80% (5.63 mV)
+     - 1.67% (11.7 mV)
+     - 1.33% (9.3 mV)
    * - ``VSS``
-     - 0.89% (6.20 mV)
-     - 3.72% (26.0 mV)
-     - 4.60% (32.2 mV)
-     - none, 1.60% (11.2 mV) over
+     - 0.85% (5.93 mV)
+     - 0.75% (5.25 mV)
+     - 1.60% (11.2 mV)
+     - 1.40% (9.8 mV)
 
-The top's drop peaks over ``u_slice7`` and misses its 2.0% on both rails, so the block already uses more
-than its 3% and leaves the chip no drop. Even with both levels at their shares the block would use the
-whole 3%. The top's grid is to be reworked (more or wider M7 straps, or more vias to the slices), and
-the chip's budget follows from that run.
+Both levels keep within their shares. The top's drop peaks over ``u_slice7`` on both rails and the slice's
+at its way memories.
 
 Estimates
 =========
@@ -352,20 +392,31 @@ Estimates
 The way memories have a typical Liberty view only, which the constraints derate by 10% at every corner.
 These figures rest on it and are estimates:
 
-- every path that starts or ends at a memory, among them the cycle-6 loop (+176.2 ps into the flow-table
-  registers at SS, slice-route-7, against its reserve of 100 ps) and the memories' input hold at FF
+- every path that starts or ends at a memory, among them the cycle-6 loop (+156.4 ps into the flow-table
+  registers at SS in the final report of slice-route-8 and +156.8 ps in slice-eco-2, against its reserve of
+  100 ps) and the memories' input hold at FF
 - the slice's power and, through it, the IR drop of both levels, since the memories draw only what their
-  view and the sign-off configuration state (fmon_slice and fmon_top)
+  view and the sign-off configuration state (all four sign-off runs)
 
 What was run
 ============
 
-The base set was written by ``make handoff-base`` with the flow folders pointed at copies of the final files
-of slice-route-7 and top-route-2, because both levels are being built again. It holds 36 files. In ``func``
-mode its six timing sessions gave the sign-off runs' figures at every corner. In ``shift`` mode the sessions
-read the present constraints, which time ``scan_enable`` as a port, while the sign-off runs read the earlier
-ones that held it at 1, so the setup figures differ (slice +6,368.5 ps against +6,592.1 ps at SS) and hold
-is the same. The hand-off constraints of both modes were read once in place of the project's at SS, as noted
-under Views, and gave the same figures. ``make handoff-fault`` takes the top's IR reports for the slice and
-times the slice with a SPEF cut off after half of its nets, and both fail with their own lines. The
-retransmission set was not written, because its slice and top do not exist yet.
+Both sets were written by ``make -j2 handoff``, two threads a session, from the flow folders as they stand
+and after the sign-off runs fmon_top and fmon_top_eco had ended. Each set holds 36 files. The databases,
+GDS files and slice views that its ``sources.sha256`` lists are the files that its two sign-off runs
+recorded, and the runs record no netlist or SPEF. The timing sessions gave the sign-off runs' worst setup
+and hold slack to within 0.1 ps at both levels, in both modes and at all three corners, in both sets.
+``make handoff-fault`` takes the top's IR reports for the slice and times the slice with a SPEF cut off
+after half of its nets, and both fail with their own lines.
+
+Before the sets were written, ``make top-eco-gds`` copied the netlist and SPEF of top-route-4 into the ECO
+top's folder and streamed the ECO top's GDS again. The new GDS differed from the one that fmon_top_eco had
+read only in the date fields of its library and cell headers, so the file that the run read was put back,
+and that file is in the retransmission set. ``make handoff`` then ran the final stage of top-route-4 again,
+because the flow's rule for that stage had gained two scripts after the stage was run. The stage wrote the
+same database, DEF and netlist byte for byte and a SPEF that differed in its date line only, and the SPEF
+of top-route-4 was put back before the base set was written again.
+
+The hand-off constraints read at SS in place of the project's, and the worst input paths under Port
+budgets, come from sessions run beside the hand-off and not from ``make handoff``. The sets were not read
+by the chip's own tools, and no flat timing of the retransmission revision was run.
