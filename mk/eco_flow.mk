@@ -7,6 +7,8 @@ ECO_SLICE_CONFIG := flow/fmon_slice_eco/config.mk
 ECO_SLICE_SCRIPTS := flow/fmon_slice_eco
 ECO_SLICE_DESIGN := $(ECO_SOURCE)/designs/fmon_slice.json
 ECO_SLICE_SETTINGS := $(ECO_SLICE)/settings.txt
+# the ECO's router result depends on the thread count; slice-eco-2 was made at 2
+ECO_THREADS ?= 2
 
 # this file is read before mk/flow.mk, so the base's files are named here
 ECO_BASE_CONFIG := flow/fmon_slice/config.mk flow/fmon_slice/sources.mk
@@ -21,7 +23,7 @@ define eco_slice_session
 	@mkdir -p $(ECO_SLICE)/logs
 	env $(3) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(CURDIR)/$(ECO_SLICE) ASAP7_USE_VT="$(SLICE_VT)" \
 	  ECO_BASE=$(abspath $(SLICE_ECO_BASE)) \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(1) > $(ECO_SLICE)/logs/$(2).log 2>&1 \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(ECO_THREADS) $(1) > $(ECO_SLICE)/logs/$(2).log 2>&1 \
 	  || { tail -30 $(ECO_SLICE)/logs/$(2).log; exit 1; }
 endef
 
@@ -33,6 +35,7 @@ $(ECO_SLICE_SETTINGS): FORCE
 	@echo "vt: $(SLICE_VT)" > $@.new
 	@echo "dont use: $(SLICE_DONT_USE)" >> $@.new
 	@echo "base: $(abspath $(SLICE_ECO_BASE))" >> $@.new
+	@echo "threads: $(ECO_THREADS)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 slice-eco-source: $(ECO_SOURCE_TARGET)
