@@ -169,7 +169,7 @@ top-clock-fix: $(TOP_FLOW)/5_3_clock_fix.odb
 
 # hold repaired on the extracted routes: only the new buffers are placed and only their nets routed
 $(TOP_FLOW)/5_4_hold_fix.inputs: $(TOP_FLOW)/5_3_clock_fix.odb flow/fmon_top/hold_fix.tcl flow/fmon_top/extract.tcl flow/fmon_top/clock_report.tcl \
-    flow/fmon_top/clock_balance.tcl flow/fmon_top/chain_fix.tcl $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
+    flow/fmon_top/clock_balance.tcl flow/fmon_top/chain_fix.tcl flow/fmon_top/slice_derate.tcl $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
 	$(top_inputs_hash)
 
 $(TOP_FLOW)/5_4_hold_fix.odb: $(TOP_FLOW)/5_4_hold_fix.inputs
@@ -188,7 +188,8 @@ $(TOP_FLOW)/5_5_slew_fix.odb: $(TOP_FLOW)/5_5_slew_fix.inputs
 	$(call top_session,flow/fmon_top/slew_fix.tcl,5_5_slew_fix)
 
 # final database, DEF, netlist and parasitics, then the reports of both modes with extracted parasitics
-$(TOP_FLOW)/6_final.inputs: $(TOP_FLOW)/5_5_slew_fix.odb flow/fmon_top/finish.tcl flow/fmon_top/hold_swap.tcl flow/fmon_top/final_report.tcl \
+$(TOP_FLOW)/6_final.inputs: $(TOP_FLOW)/5_5_slew_fix.odb flow/fmon_top/finish.tcl flow/fmon_top/hold_swap.tcl flow/fmon_top/slice_derate.tcl \
+    flow/fmon_top/final_report.tcl \
     flow/fmon_top/figures.tcl flow/fmon_top/clock_report.tcl flow/fmon_top/clock_balance.tcl flow/fmon_top/chain_fix.tcl \
     flow/fmon_top/tracks.tcl flow/fmon_top/image.py $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
 	$(top_inputs_hash)

@@ -2,6 +2,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/clock_balance.tcl
 source [file dirname [info script]]/chain_fix.tcl
+source [file dirname [info script]]/slice_derate.tcl
 set ::clock_tree_built 1
 read_db $flow_out/5_3_clock_fix.odb
 set block [ord::get_db_block]
@@ -20,6 +21,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $flow_out/5_3_clock_fix.spef
 }
 read_constraints func
+derate_slice_views
 report_slice_clocks
 
 # the last picoseconds of the chains by flavour alone, which moves no wire
@@ -50,8 +52,9 @@ foreach net [$block getNets] {
 }
 
 # Hold is repaired on the extracted routes with a margin of 10 ps, for the few picoseconds that the
-# touched routes and flat timing take. Only the new buffers are legalized: every cell that stood before
-# is locked, so that no other net loses its wires.
+# touched routes take, with the slices' views derated as flat timing reads them (slice_derate.tcl).
+# Only the new buffers are legalized: every cell that stood before is locked, so that no other net
+# loses its wires.
 remove_fillers
 
 # The database keeps the detailed router's top layer, M7, with which the global router takes each

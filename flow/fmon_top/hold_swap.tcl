@@ -2,6 +2,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/clock_balance.tcl
 source [file dirname [info script]]/chain_fix.tcl
+source [file dirname [info script]]/slice_derate.tcl
 load_clocked $flow_out/6_final.odb $flow_out/6_final.spef
 set block [ord::get_db_block]
 
@@ -13,7 +14,9 @@ puts "FIGURE chain cells swapped on the final routes: [trim_flavours clk_north]"
 report_branches
 report_slice_clocks
 
-# Hold by threshold voltage, with extracted parasitics
+# Hold by threshold voltage, with extracted parasitics and the slices' views derated as flat timing
+# reads them (slice_derate.tcl)
+derate_slice_views
 # A cell of another flavour has the same outline and pins, and differs only in its implant layers,
 # so the wires and the parasitics stay as they are. On a path that misses hold, the cells are
 # slowed one flavour at a time (SLVT to LVT, LVT to RVT) from the endpoint back, until hold has 3 ps
