@@ -10,12 +10,20 @@ FLAT_INPUTS = --top-netlist $(FLAT_TOP)/6_final.v --top-spef $(FLAT_TOP)/6_final
   --slice-netlist $(FLAT_SLICE)/6_final.v --slice-spef $(FLAT_SLICE)/6_final.spef --slice-views $(FLAT_SLICE_VIEWS)
 FLAT_RUN = $(CHECKS_PYTHON) scripts/flat_timing.py $(FLAT_INPUTS)
 
-.PHONY: check-flat check-flat-fault
+.PHONY: check-flat check-flat-fault check-flat-eco
 
 # setup and hold of the whole hierarchy in both modes at three corners, and the port registers'
 # clock insertion delay at each level and flat
 check-flat:
 	$(FLAT_RUN) --out $(FLAT_OUT)
+
+# the same for the retransmission revision: the frozen top's files with the ECO slice's
+FLAT_ECO_TOP ?= build/eco/flow/fmon_top
+FLAT_ECO_SLICE ?= build/eco/flow/fmon_slice
+check-flat-eco:
+	$(CHECKS_PYTHON) scripts/flat_timing.py --top-netlist $(FLAT_ECO_TOP)/6_final.v --top-spef $(FLAT_ECO_TOP)/6_final.spef \
+	  --slice-netlist $(FLAT_ECO_SLICE)/6_final.v --slice-spef $(FLAT_ECO_SLICE)/6_final.spef \
+	  --slice-views $(FLAT_ECO_SLICE)/views --out build/checks/flat_eco
 
 # Each fault is made from a copy of the slice's files and must fail with its own line. A run that
 # passes, or fails only for another reason, fails the target.

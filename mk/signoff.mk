@@ -2,13 +2,13 @@
 #
 # make signoff builds the base slice to GDS, then, side by side: the top around it; the slice's sign-off
 # run followed by the retransmission ECO on the routed slice and its sign-off run; and, once the top is
-# built, the top's sign-off run, the retransmission top's (the frozen top with the ECO slice) and the
-# project's own checks on the base databases. Each flow keeps its pinned thread count (NUM_CORES for the
-# base flows, ECO_THREADS for the ECO), so the results equal those of the runs that made them; the
-# sign-off runs' job counts change no figure and are set so that the machine's cores are not
-# oversubscribed. A level whose build or run fails still lets the others run; at the end the verdict
-# of every run is read from its last line, and make fails unless each is SIGNOFF PASS and every own
-# check passed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# built, the top's sign-off run, the retransmission top's (the frozen top with the ECO slice) with its
+# flat timing, and the project's own checks on the base databases. Each flow keeps its pinned thread
+# count (NUM_CORES for the base flows, ECO_THREADS for the ECO), so the results equal those of the runs
+# that made them; the sign-off runs' job counts change no figure and are set so that the machine's
+# cores are not oversubscribed. A level whose build or run fails still lets the others run; at the
+# end the verdict of every run is read from its last line, and make fails unless each is SIGNOFF PASS
+# and every own check passed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_SIDE_JOBS ?= 4
 SIGNOFF_FLAGS ?=
@@ -86,6 +86,9 @@ signoff-phase-top-runs: signoff-phase-top
 signoff-phase-top-eco: signoff-phase-top signoff-phase-slice-runs
 	$(MAKE) -j1 top-eco-gds
 	$(call signoff_level,fmon_top_eco,$(SIGNOFF_SIDE_JOBS))
+	@rm -f $(SIGNOFF_OUT)/eco_checks.failed
+	$(MAKE) -j1 check-flat-eco || echo check-flat-eco >> $(SIGNOFF_OUT)/eco_checks.failed
+	@touch $(SIGNOFF_OUT)/eco_checks.done
 
 signoff-phase-checks: signoff-phase-top
 	$(MAKE) -j1 signoff-checks
@@ -101,11 +104,14 @@ signoff-verdicts:
 	if [ -f $(SIGNOFF_OUT)/checks.failed ]; then echo "make signoff: own checks failed: $$(cat $(SIGNOFF_OUT)/checks.failed | tr '\n' ' ')"; failed="$$failed own-checks"; \
 	elif [ ! -f $(SIGNOFF_OUT)/checks.done ]; then echo "make signoff: own checks did not run"; failed="$$failed own-checks"; \
 	else echo "make signoff: own checks: all passed"; fi; \
+	if [ -f $(SIGNOFF_OUT)/eco_checks.failed ]; then echo "make signoff: retransmission checks failed: $$(cat $(SIGNOFF_OUT)/eco_checks.failed)"; failed="$$failed eco-checks"; \
+	elif [ ! -f $(SIGNOFF_OUT)/eco_checks.done ]; then echo "make signoff: retransmission checks did not run"; failed="$$failed eco-checks"; \
+	else echo "make signoff: retransmission checks (flat timing): all passed"; fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "make signoff: every level SIGNOFF PASS and every own check passed"
 
 signoff:
-	rm -f $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .log,$(SIGNOFF_LEVELS)) checks.failed checks.done)
+	rm -f $(addprefix $(SIGNOFF_OUT)/,$(addsuffix .log,$(SIGNOFF_LEVELS)) checks.failed checks.done eco_checks.failed eco_checks.done)
 	date -u +"make signoff: started %Y-%m-%d %H:%M:%S UTC at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
 	$(MAKE) -k -j4 signoff-phase-slice-runs signoff-phase-top-runs signoff-phase-top-eco signoff-phase-checks || true
 	date -u +"make signoff: ended %Y-%m-%d %H:%M:%S UTC"

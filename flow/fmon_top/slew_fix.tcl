@@ -34,7 +34,7 @@ proc net_pins {net} {
 }
 set before_cells {}
 foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [$inst getLocation]
+  dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 set before_nets {}
 foreach net [$block getNets] {
@@ -55,15 +55,22 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M8 1.0
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10 -verbose
+# Besides its buffers, repair_design resizes cells, and a larger cell can overlap its neighbour, as a
+# link register did on a hold buffer in top-route-5. Resized cells are legalized with the new ones,
+# and every net of a cell that the legalizer moved is routed again.
 set added {}
+set resized {}
 foreach inst [$block getInsts] {
-  if {![dict exists $before_cells [$inst getName]]} {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name]} {
     lappend added $inst
+  } elseif {[lindex [dict get $before_cells $name] 1] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
   }
 }
 set statuses [dict create]
 foreach inst [$block getInsts] {
-  if {$inst in $added} continue
+  if {$inst in $added || $inst in $resized} continue
   dict set statuses $inst [$inst getPlacementStatus]
   $inst setPlacementStatus LOCKED
 }
@@ -73,13 +80,26 @@ dict for {inst status} $statuses {
   $inst setPlacementStatus $status
 }
 check_legal "placement after the slew fix"
+set moved_nets {}
+foreach inst $resized {
+  if {[lindex [dict get $before_cells [$inst getName]] 0] ne [$inst getLocation]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set moved_nets [$net getName] 1
+      }
+    }
+  }
+}
+puts "FIGURE slew fix: [llength $resized] cells resized, [dict size $moved_nets] nets of moved ones"
 
 # the wires of every net whose pins changed are routed again
 set touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]
+      || [dict exists $moved_nets $name]} {
     lappend touched $name
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
