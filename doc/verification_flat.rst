@@ -554,3 +554,63 @@ path does not give back. The top's own sign-off reads the same path through the 
 because the view's arcs and checks carry none of the slice's derates (*fmon_top routing runs*, route 4).
 The shift-mode misses of flat-2 at the counters' SE pins are gone, since the flat mean and the top's mean
 now lie within 9 ps.
+
+Run flat-4, on 26 December 2026 at 23:10, read the final files of slice-route-8 and top-route-5, whose
+hold fix and final flavour swaps time the slices with the views derated as flat timing reads them
+(*fmon_top routing runs*, route 5). It passes: no setup or hold miss in either mode at any corner, and
+every slice's port registers lie within 27.8 ps of the mean of all registers at SS (slice 1) and 18.4 ps
+at FF.
+
+.. list-table:: flat-4, flat hierarchy (ps)
+   :header-rows: 1
+   :widths: 12 12 19 19 19 19
+
+   * - mode
+     - corner
+     - setup WNS
+     - hold WNS
+     - hold TNS
+     - hold failing endpoints
+   * - func
+     - SS
+     - +97.9
+     - +11.9
+     - 0.0
+     - 0
+   * - func
+     - TT
+     - +244.6
+     - +11.7
+     - 0.0
+     - 0
+   * - func
+     - FF
+     - +317.6
+     - +3.6
+     - 0.0
+     - 0
+   * - shift
+     - SS
+     - +5,598.7
+     - +8.8
+     - 0.0
+     - 0
+   * - shift
+     - TT
+     - +5,960.2
+     - +6.1
+     - 0.0
+     - 0
+   * - shift
+     - FF
+     - +6,145.4
+     - +3.6
+     - 0.0
+     - 0
+
+The worst hold path at FF is now inside the top (``u_link5/event_pulse[10]`` to
+``u_counters5.event_q[10]``, +3.6 ps), the path and figure of the top's own sign-off. The paths across
+the slices' edges that failed in flat-3 pass: ``ingress1_tlast`` into slice 1 at +12.1 ps and
+``u_slice4/u_decision.event_evict`` into link 4 at +11.9 ps at SS, and ``u_slice4/u_decision.event_packet``
+into link 4 at +21.3 ps (-4.0 ps in flat-3). Setup at SS fell from +109.6 to +97.9 ps, on
+``ingress7_tvalid`` into slice 7, which carries hold buffers of the new fix.

@@ -51,7 +51,7 @@ $(ECO_SLICE)/1_synth.inputs: slice-eco-source $(ECO_SLICE_CONFIG) $(ECO_SLICE_SC
 $(ECO_SLICE)/1_synth.v: $(ECO_SLICE)/1_synth.inputs
 	rm -rf $(ECO_SLICE_ORFS)
 	@mkdir -p $(ECO_SLICE)/logs
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(ECO_SLICE_CONFIG)) WORK_HOME=$(abspath $(ECO_SLICE_ORFS)) \
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(ECO_SLICE_CONFIG)) WORK_HOME=$(abspath $(ECO_SLICE_ORFS)) \
 	  ECO_SOURCE=$(ECO_SOURCE) NUM_CORES=$(NUM_CORES) ASAP7_USE_VT="$(SLICE_VT)" DONT_USE_CELLS="$(SLICE_DONT_USE)" synth \
 	  > $(ECO_SLICE)/logs/1_synth.log 2>&1 || { tail -30 $(ECO_SLICE)/logs/1_synth.log; exit 1; }
 	cp $(ECO_SLICE_ORFS)/reports/asap7/fmon_slice/base/synth_stat.txt $(ECO_SLICE)/1_synth_stat.txt
@@ -68,7 +68,7 @@ $(ECO_SLICE)/2_base.inputs: $(ECO_BASE_RTL) $(ECO_BASE_CONFIG) $(ECO_SLICE_SETTI
 
 $(ECO_SLICE)/2_base.rtlil: $(ECO_SLICE)/2_base.inputs
 	rm -rf $(ECO_SLICE_BASE_ORFS)
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) WORK_HOME=$(abspath $(ECO_SLICE_BASE_ORFS)) \
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) WORK_HOME=$(abspath $(ECO_SLICE_BASE_ORFS)) \
 	  NUM_CORES=$(NUM_CORES) ASAP7_USE_VT="$(SLICE_VT)" DONT_USE_CELLS="$(SLICE_DONT_USE)" do-yosys-canonicalize \
 	  > $(ECO_SLICE)/logs/2_base.log 2>&1 || { tail -30 $(ECO_SLICE)/logs/2_base.log; exit 1; }
 	cp $(ECO_SLICE_BASE_ORFS)/results/asap7/fmon_slice/base/1_1_yosys_canonicalize.rtlil $@

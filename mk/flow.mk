@@ -46,7 +46,7 @@ $(SLICE_FLOW)/1_synth.inputs: $(SLICE_RTL) $(SLICE_CONFIG) flow/fmon_slice/sourc
 $(SLICE_FLOW)/1_synth.odb: $(SLICE_FLOW)/1_synth.inputs
 	rm -rf $(SLICE_ORFS)
 	@mkdir -p $(SLICE_FLOW)/logs
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) WORK_HOME=$(abspath $(SLICE_ORFS)) \
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) WORK_HOME=$(abspath $(SLICE_ORFS)) \
 	  NUM_CORES=$(NUM_CORES) ASAP7_USE_VT="$(SLICE_VT)" DONT_USE_CELLS="$(SLICE_DONT_USE)" synth \
 	  > $(SLICE_FLOW)/logs/1_synth.log 2>&1 || { tail -30 $(SLICE_FLOW)/logs/1_synth.log; exit 1; }
 	cp $(SLICE_ORFS)/results/asap7/fmon_slice/base/1_2_yosys.v $(SLICE_FLOW)/1_synth.v

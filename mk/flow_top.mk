@@ -68,10 +68,12 @@ top-views: $(SLICE_VIEW_FILES)
 $(TOP_FLOW)/1_synth.inputs: $(TOP_RTL) $(TOP_CONFIG) flow/fmon_top/sources.mk $(TOP_SDC) $(SLICE_VIEW_FILES) $(TOP_SETTINGS) FORCE
 	$(top_inputs_hash)
 
+# The kit flow runs with one job: under CI's job server it ran two of its Yosys steps at once, which
+# raced on their memory list (mem.json) and stopped synthesis. The other kit flow calls do the same.
 $(TOP_FLOW)/1_synth.odb: $(TOP_FLOW)/1_synth.inputs
 	rm -rf $(TOP_ORFS)
 	@mkdir -p $(TOP_FLOW)/logs
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_ORFS)) \
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_ORFS)) \
 	  SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) NUM_CORES=$(NUM_CORES) ASAP7_USE_VT="$(TOP_VT)" \
 	  DONT_USE_CELLS="$(TOP_DONT_USE)" synth \
 	  > $(TOP_FLOW)/logs/1_synth.log 2>&1 || { tail -30 $(TOP_FLOW)/logs/1_synth.log; exit 1; }

@@ -342,6 +342,111 @@ slices' edges is therefore optimistic at the top by 14 to 22 ps, and setup there
 timing still meets. The top's constraints are to derate the slice's arcs and checks by those amounts, or its
 hold repair is to read flat timing's boundary paths, before the top is built again.
 
+Route 5
+-------
+
+Route 5 (top-route-5, 2026-12-26) kept route 4 up to its clock fix, whose inputs had not changed, and ran
+the hold fix, the slew fix and the final stage again with the slices' views derated for hold as flat
+timing reads them (``flow/fmon_top/slice_derate.tcl``).
+
+The derates were measured on top-route-4 and slice-route-8 (in build/exp/derate). For every slice pin
+the worst hold slack was read at the top-side pin (the driver of a slice input, the loads of a slice
+output) in two sessions of one corner each: the top with the slice's views, as sign-off times it, and the
+flat hierarchy, as the flat check does. Without a derate the top read these pins 7.4 to 16.4 ps better
+than flat timing at FF on the inputs and 11.1 to 14.4 ps on the outputs, and 13.2 to 28.8 ps and 21.5 to
+33.8 ps at SS. An early cell derate on the slice instances scales the view's output arcs for hold only,
+and an early check derate lengthens the view's hold checks only; neither moved setup at any ingress pin.
+Three pairs were tried before the one used:
+
+.. list-table:: Top minus flat hold slack on slice pins whose flat slack is under 40 ps (ps)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - output arcs, checks
+     - FF in, worst
+     - FF out, worst
+     - SS in, worst
+     - SS out, worst
+     - FF in, median
+     - SS in, median
+   * - 0.95, 1.00 (the SDC alone)
+     - +16.4
+     - +14.4
+     - +28.8
+     - +33.8
+     - +12.9
+     - +20.3
+   * - 0.88, 1.20
+     - +4.3
+     - +0.2
+     - +3.9
+     - -2.1
+     - -3.7
+     - -0.4
+   * - 0.86, 1.25
+     - +1.3
+     - -3.7
+     - -0.7
+     - -9.0
+     - -7.8
+     - -5.6
+   * - 0.87, 1.27 (used)
+     - +0.1
+     - -1.7
+     - -2.5
+     - -5.5
+     - -9.4
+     - -7.6
+
+With 0.87 and 1.27 no slice pin reads better at the top than flat, within 0.1 ps
+(``u_slice5/ingress_tvalid`` at FF), and the median input is 9.4 ps worse at FF, which the hold fix pays
+for in buffers. The sign-off runs, the flow's reports and the hand-off timing read the constraints
+without these derates.
+
+On the extracted routes of the clock fix, with the derates, hold was -23.0 ps at FF (TNS -28,449.5 ps)
+and 2,668 endpoints lay under the hold fix's 10 ps margin, nearly all of them the slices' ingress inputs,
+against 1,260 in route 4 without the derates. The hold fix added 5,816 hold buffers (all
+``BUFx2_ASAP7_75t_R``; the resizer's RSZ-0032 line counts only its last pass, 765) and routed 11,039
+nets again with no marker; the stage took 52 minutes while another 8-thread run shared the machine. The
+slew fix then stopped at its first try: repair_design had resized a link register
+(``u_link7/event_pulse[7]``, SDFHx1 to SDFHx2), which the stage kept locked as an old cell, and the
+legalizer's check found it over a new hold buffer (DPL-0033). The stage now legalizes resized cells with
+the new ones and routes the nets of any that move; on the second try it resized that one register (5
+nets), added 6 buffers on 3 nets, routed 14 nets again with no marker, and found no net round a slice.
+The final stage swapped 24 chain cells on the final routes and, with the derates, two data cells (a link
+register to RVT and an inverter to LVT).
+
+.. list-table:: Branches of clk against the north region's flops on the final routes (ps)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - run
+     - slices FF
+     - slices SS
+     - links FF
+     - links SS
+   * - top-route-4
+     - -11.6 to +5.4
+     - -8.4 to +18.8
+     - -5.4 to +1.0
+     - -2.6 to +7.4
+   * - top-route-5
+     - -11.6 to +5.7
+     - -8.1 to +18.7
+     - -5.2 to +1.2
+     - -2.7 to +7.5
+
+The distribution is that of route 4 within 0.3 ps, and misses the specification's 5 ps at FF and 10 ps
+at SS by the same amounts (slice 1): the 5,816 buffers did not move the trunk. The flow's final report
+gives setup +125.4 ps at SS, hold +3.6 ps at FF (``u_link5/event_pulse[10]`` to ``u_counters5``, inside
+the top) and +20.7 ps at SS, read without the derates.
+
+Flat timing on the final files of route 5 and slice-route-8 (flat-4, *Ailanthus-FMON flat timing and
+port-register clocks*) passes: hold +3.6 ps at FF, +11.7 ps at TT and +11.9 ps at SS in func, and the
+same at FF in shift; setup +97.9 ps at SS (``ingress7_tvalid``, 25.5 ps less than in flat-3, the ingress
+hold buffers); every slice's port registers within 27.8 ps of the mean of all registers at SS (window
+55.6 ps).
+
 Runs
 ----
 
@@ -374,3 +479,8 @@ Runs
      - +125.4 ps
      - +3.6 ps
      - routed clean, GDS; SIGNOFF PASS; flat hold -3.1 ps at FF and -4.0 ps at SS
+   * - top-route-5
+     - hold fix and final flavours with the slice views derated as flat timing reads them; resized cells legalized in the slew fix
+     - +125.4 ps
+     - +3.6 ps
+     - routed clean, GDS; flat timing passes (flat-4)
