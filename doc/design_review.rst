@@ -268,7 +268,7 @@ Closure findings
 ================
 
 The first full pass through both flows and sign-off left misses that were traced to the causes below
-(C1 to C7). Each row names the run that now covers it, or says what is still open.
+(C1 to C9). Each row names the run that now covers it, or says what is still open.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +289,7 @@ The first full pass through both flows and sign-off left misses that were traced
        Clocking). The trunk still has no spacing rule, and the hold fix's routes beside it moved every slice
        by 8.5 ps, so the 5 ps at FF is not met.
      - top-route-4: slices -11.6 to +5.4 ps from the north region's flops at FF, links -5.4 to +1.0 ps;
-       open against the 5 ps
+       top-route-5: -11.6 to +5.7 ps and -5.2 to +1.2 ps; open against the 5 ps
    * - C2
      - The slice carried 4,811 hold buffers (2,969 on scan hops, 936 at input ports, 850 functional, 56 at
        memory pins), which put its utilization at 53.3%.
@@ -316,12 +316,29 @@ The first full pass through both flows and sign-off left misses that were traced
      - Flat timing failed hold by 54.0 ps at FF (flat-1) and 22.7 ps (flat-2), and a port-register window
        by 90.2 ps (flat-1).
      - high
-     - C1, and the hold fix on the extracted routes. Still open: the slice's views carry its arcs and
-       checks without its derates, so the top's hold repair reads the paths across the slices' edges 14 to
-       22 ps too well.
-     - flat-3: windows met (28.0 ps of 55.6), hold -3.1 ps at FF and -4.0 ps at SS; open
+     - C1, and the hold fix on the extracted routes. The slice's views carry its arcs and checks without
+       its derates (``write_timing_model`` takes none), so the top read hold across the slices' edges 7 to
+       34 ps too well. The hold fix and the final flavour swaps now derate the views' output arcs (early
+       0.87) and hold checks (early 1.27), measured so that no slice pin reads better at the top than flat
+       (*fmon_top routing runs*, route 5).
+     - flat-3: hold -3.1 ps at FF and -4.0 ps at SS; flat-4 on top-route-5: passes, hold +3.6 ps at FF
+       and +11.9 ps at SS, windows 27.8 ps of 55.6
    * - C7
      - CI took 21.7 to 22.2 minutes against its aim of 20.
      - low
      - The function checks and the layout checks run side by side.
      - CI of 1eb6784: 12.6 minutes
+   * - C8
+     - CI stopped once in the top's synthesis: under CI's job server the kit flow's make ran two of its
+       Yosys steps at once, which raced on their memory list (mem.json), found in the CI trial of af8fd87.
+     - medium
+     - Every call of the kit flow's make runs with one job.
+     - CI trial of f9bd51d: passed in 14.1 minutes
+   * - C9
+     - The top's detailed placement is not repeatable: ``optimize_mirroring`` mirrored 11,660 instances in
+       one run and 11,659 in two others from the same global placement at 8 threads, so a clean build
+       does not reproduce top-route-5 cell for cell, though every stage before it does (and the whole
+       slice flow: slice-route-8's database, netlist and parasitics came out identical).
+     - medium
+     - None yet: a clean build is judged on its own results (make signoff from a clean checkout).
+     - open

@@ -2,17 +2,17 @@
 Ailanthus-FMON integration
 ==========================
 
-The chip places ``fmon_top`` as one hard block of 171.126 x 734.940 um (top-route-4). It contains eight
+The chip places ``fmon_top`` as one hard block of 171.126 x 734.940 um (top-route-5). It contains eight
 instances of the hardened partition ``fmon_slice`` (154.710 x 80.460 um, slice-route-8), stacked in R0 from
 ``u_slice0`` at the south, and the top level's own logic in a north region. The top routes on M1 to M7 and
 the slice on M1 to M6, so the chip routes over the block on M8 and above. The function behind the pins is
 given in *Ailanthus-FMON interface*, and the floorplan and clock plan in *Ailanthus-FMON specification*.
 
-Both levels of the base revision pass sign-off, and flat timing of the two together still misses hold
-(see Views). The slice passes sign-off in run fmon_slice (on slice-route-8) and the
-top in run fmon_top (on top-route-4), both with the verdict SIGNOFF PASS. The retransmission revision is
+Both levels of the base revision pass sign-off, and so does flat timing of the two together (see Views).
+The slice passes sign-off in run fmon_slice (on slice-route-8) and the top in run fmon_top (on
+top-route-5), both with the verdict SIGNOFF PASS. The retransmission revision is
 not signed off. Its slice (run fmon_slice_eco, on slice-eco-2) and its top (run fmon_top_eco, the top of
-top-route-4 around the slice of slice-eco-2) both end SIGNOFF OPEN. The equivalence check of the ECO
+top-route-5 around the slice of slice-eco-2) both end SIGNOFF OPEN. The equivalence check of the ECO
 slice leaves the next states of 30 flow-hash registers undecided, which ``signoff/pending`` lists as a tool
 row with the flow's BDD proof in its place, and the top's run carries that open item up through its check
 of the levels below. The other checks of both runs passed, apart from those that do not apply to them. The
@@ -65,9 +65,14 @@ from.
 No abstract or timing model of ``fmon_top`` itself is written. The chip times the block from the top's
 netlist and SPEF with the slice's Liberty views, and the top's timing reports are made that way, so the
 slices enter them only through their views. Note that the views carry none of the slice's derates, so hold
-on paths across a slice's edge reads better through them than through both netlists. Timing of the whole
-hierarchy is the project's flat check, and its run flat-3 on slice-route-8 and top-route-4 misses hold by
-up to 3.1 ps at FF and 4.0 ps at SS on such paths (*Ailanthus-FMON flat timing and port-register clocks*).
+on paths across a slice's edge reads 7 to 34 ps better through them than through both netlists. The top's
+hold repair therefore timed the views with derates (early 0.87 on their arcs and 1.27 on their hold
+checks) that make no slice pin read better than flat, and a chip team that times the block through the
+views should apply the same derates to the ``fmon_slice`` instances, or time the hierarchy flat. Timing of
+the whole hierarchy is the project's flat check: its run flat-4 on slice-route-8 and top-route-5 passes in
+both modes at every corner, with hold +3.6 ps at FF and +11.9 ps at SS, and its run flat-eco-1 on the
+retransmission revision passes with hold +3.6 ps at FF and +12.5 ps at SS (*Ailanthus-FMON flat timing and
+port-register clocks*).
 
 The project's constraints count the port budgets from the register nearest the mean clock arrival, which a
 procedure of the sign-off tools finds when the constraints are read. The hand-off constraints name that
@@ -89,11 +94,11 @@ session.
      - ``u_egress.u_stage9.q[24]`` (slice-eco-2)
    * - ``fmon_top``
      - ``clk``
-     - ``u_counters7.ring_q[0][110]`` (top-route-4)
+     - ``u_counters6.ring_q[0][56]`` (top-route-5)
      - the same (ECO top)
    * - ``fmon_top``
      - ``hclk``
-     - ``u_ahb_slave.timestamp_high_q[19]`` (top-route-4)
+     - ``u_ahb_slave.timestamp_high_q[19]`` (top-route-5)
      - the same (ECO top)
 
 Read at SS in place of the project's constraints, the hand-off constraints gave the same setup and hold
@@ -110,11 +115,11 @@ figures as the set's reports for both levels in both modes, in both sets.
      - slice-route-8
      - slice-eco-2, the ECO on slice-route-8
    * - top GDS
-     - top-route-4, with the GDS of slice-route-8
-     - the ECO top, the layout of top-route-4 streamed again with the GDS of slice-eco-2
+     - top-route-5, with the GDS of slice-route-8
+     - the ECO top, the layout of top-route-5 streamed again with the GDS of slice-eco-2
    * - top netlist, SPEF
-     - top-route-4
-     - top-route-4, copied into the ECO top's folder
+     - top-route-5
+     - top-route-5, copied into the ECO top's folder
    * - IR reports
      - sign-off runs fmon_slice and fmon_top
      - sign-off runs fmon_slice_eco and fmon_top_eco
@@ -140,14 +145,14 @@ to use until the customer approves the change.
 The ECO changes the slice only, in the decision unit in cycle 7 of the pipeline, and may add or move at
 most 250 cells. Run slice-eco-2 added 4 cells and removed 4. The clock tree, the memory placement, the
 slice's outline and pins, and the top are frozen, so the slice's abstract is the same file in both sets and
-the top keeps its own cells and wires (sign-off run fmon_top_eco found no change against top-route-4). The
+the top keeps its own cells and wires (sign-off run fmon_top_eco found no change against top-route-5). The
 slice's GDS, timing models, netlist and SPEF and the top's GDS are new for the retransmission revision and
 must be taken from its own set.
 
 Pins
 ====
 
-.. list-table:: ``fmon_top`` pins (top-route-4)
+.. list-table:: ``fmon_top`` pins (top-route-5, as in every route of the top)
    :header-rows: 1
    :widths: 16 10 10 64
 
@@ -199,7 +204,7 @@ nets by 5% early and late and the memories by 10%. Both trees were built for SS.
 each slice pin early by the slice's own insertion delay, so that the slices' flops meet the top's
 registers. The insertion delays below are midway between the early and late arrivals.
 
-.. list-table:: Clock insertion delay of ``fmon_top`` (top-route-4 final report)
+.. list-table:: Clock insertion delay of ``fmon_top`` (top-route-5 final report)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -207,14 +212,14 @@ registers. The insertion delays below are midway between the early and late arri
      - SS
      - FF
    * - the top's own ``clk`` registers
-     - 701.9 to 717.1 ps, mean 708.3 ps
-     - 460.3 to 473.7 ps, mean 467.1 ps
+     - 701.9 to 717.3 ps, mean 708.3 ps
+     - 460.5 to 473.7 ps, mean 467.1 ps
    * - the eight slice ``clk`` pins
-     - 465.4 to 492.6 ps
-     - 316.6 to 333.6 ps
+     - 465.7 to 492.5 ps
+     - 316.6 to 333.9 ps
    * - the slices' flops, from the mean of the top's registers
-     - -8.6 to +18.6 ps
-     - -11.5 to +5.5 ps
+     - -8.3 to +18.5 ps
+     - -11.5 to +5.8 ps
    * - the ``hclk`` registers
      - 93.9 to 102.3 ps, mean 98.7 ps
      - 52.4 to 59.0 ps, mean 56.4 ps
@@ -283,7 +288,7 @@ Port budgets
 
 The budgets count from the mean clock arrival at the top's registers, not from the edge at the ``clk`` or
 ``hclk`` pin. A chip register that launches into the block or captures from it should therefore be clocked
-at about the block's mean insertion delay (708.3 ps at SS and 467.1 ps at FF for ``clk``, top-route-4, in
+at about the block's mean insertion delay (708.3 ps at SS and 467.1 ps at FF for ``clk``, top-route-5, in
 both revisions), or the difference comes out of the budget. Every input is driven by ``BUFx2_ASAP7_75t_R``
 and every output is loaded with 5 fF in the constraints, and every minimum delay is 0.
 
@@ -326,23 +331,23 @@ constraints.
    :widths: 18 17 19 46
 
    * - check
-     - base (top-route-4)
+     - base (top-route-5)
      - retransmission (ECO top)
      - path
    * - input setup, SS
-     - +147.1 ps
-     - +147.1 ps
-     - ``scan_in[6]`` to the pin of ``u_slice0``
+     - +126.7 ps
+     - +126.7 ps
+     - ``ingress7_tvalid`` to the pin of ``u_slice7``
    * - output setup, SS
-     - +300.9 ps
+     - +301.0 ps
      - +300.7 ps
      - ``client1_tkeep[31]`` from the pin of ``u_slice1`` (sign-off runs fmon_top and fmon_top_eco)
    * - input hold, FF
-     - +10.4 ps
-     - +9.9 ps
-     - ``ingress7_tdata[243]`` to the pin of ``u_slice7``
+     - +10.9 ps
+     - +10.9 ps
+     - ``haddr[7]`` to ``u_ahb_slave.address_q[7]``
    * - output hold, FF
-     - +42.1 ps
+     - +42.0 ps
      - +42.1 ps
      - ``scan_out[9]`` from ``u_counters5.ring_q[0][194]`` (sign-off runs fmon_top and fmon_top_eco)
 
@@ -353,14 +358,14 @@ Supplies
 
 The supply pins of the top are its M7 straps, which run the full height of the die. ``VDD`` has 17
 straps 0.544 um wide at x = 2.699 + 10.4 n um (n = 0 to 16), and ``VSS`` has 17 at x = 2.027 + 10.4 n um
-(top-route-4). The pin list also holds the ends of the M1 and M2 rails on the west and east edges, which
+(top-route-5). The pin list also holds the ends of the M1 and M2 rails on the west and east edges, which
 the sign-off IR analysis does not take as sources. The M7 straps join the slices' M6 straps (14 for
 ``VDD`` and 15 for ``VSS``, 0.288 um wide at a pitch of 5.4 um, slice-route-8). The supply is 0.7 V.
 
 The static IR drop is limited to 3% of the supply per rail for the whole block, shared as 1.0% in the slice
 and 2.0% at the top, because the drops add. What is left for the chip's grid up to the top's straps is the
 3% less both levels' drops. The figures below are the sign-off runs' worst drops, at the workload's power
-of 652.6 mW for the top (fmon_top) with the 79.48 mW of each slice (fmon_slice), at TT. The runs of the
+of 653.2 mW for the top (fmon_top) with the 79.48 mW of each slice (fmon_slice), at TT. The runs of the
 retransmission revision (fmon_slice_eco and fmon_top_eco) gave the same power and the same drops.
 
 .. list-table:: Static IR drop and the drop left for the chip

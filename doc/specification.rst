@@ -1140,7 +1140,12 @@ slice and FIGURE branch lines), and the flat check measures the port registers a
 Top-route-4 does not meet it: the slices' flops lie from -11.6 to +5.4 ps at FF and from -8.4 to +18.8 ps
 at SS, and the links' registers from -5.4 to +1.0 ps and from -2.6 to +7.4 ps. The trunk has no spacing
 rule, and the hold fix's routes beside its first segment took 6 fF of coupling from it and moved every
-slice by 8.5 ps after the chains were set.
+slice by 8.5 ps after the chains were set. Top-route-5 keeps that distribution (slices -11.6 to +5.7 ps at FF and
+-8.1 to +18.7 ps at SS). The hold at the ports that the bound was set for is met instead by the hold
+repair: the slice's views carry none of its derates, so the top's hold fix and its final flavour swaps
+time the views with their output arcs derated early by 0.87 and their hold checks by 1.27, measured so
+that no slice pin reads better at the top than in flat timing, and flat timing of top-route-5 passes
+hold in both modes at every corner (*Ailanthus-FMON flat timing and port-register clocks*, flat-4).
 
 A tree symmetric along the stack, with equal branches to each slice on a wide rule, routed before the
 signal nets and held, would not depend on the router at all. It was built through global route and its

@@ -447,6 +447,24 @@ same at FF in shift; setup +97.9 ps at SS (``ingress7_tvalid``, 25.5 ps less tha
 hold buffers); every slice's port registers within 27.8 ps of the mean of all registers at SS (window
 55.6 ps).
 
+``signoff run signoff/fmon_top.toml -j 4 --record`` on the final database (run fmon_top, 2026-12-26
+23:06 to 00:34, beside other runs) gave SIGNOFF PASS and renewed the top's row of runs/signoff.csv:
+the top's own cell area grew from 4,609.6 to 4,940.1 um2 with the hold buffers, its wire from 290,689 to
+292,978 um and its power from 652.6 to 653.2 mW.
+
+::
+
+   slack      setup/func/SS  0.12537 ns, u_snapshot_cdc.index_q[6]$_DFFE_PP_/QN to u_snapshot_cdc.data[36]$_DFFE_PP_/D
+   slack      hold/func/FF   0.003647 ns, u_link5/event_pulse[10]$_DFF_P_/QN to u_counters5.event_q[10]$_DFF_P_/D
+   slack      hold/func/SS   0.020743 ns, u_link3/slice_cfg_enable$_DFF_P_/QN to u_link4/slice_cfg_age_timeout[0]$_DFF_P_/SI
+   slack      hold/shift/TT  0.002753 ns, scan_enable to u_link6/slice_timestamp_epoch[5]$_DFF_P_/SE
+   slack      output_hold/func/FF 0.042034 ns, u_counters5.ring_q[0][194]$_DFF_P_/QN to scan_out[9]
+   slack      setup/shift/SS 5.6102 ns, scan_enable to u_slice2/scan_enable
+   electrical slew/func/SS 0 pins over; worst u_link6/slice_cfg_age_timeout[0]$_DFF_P_/SE 0.2645 ns (at most 0.32)
+   ir         drop/VDD 0.80386 % (at most 2), drop/VSS 0.75029 %
+   goals      die_area_um2 1.2577e+05 (at most 1.35e+05)
+   SIGNOFF PASS fmon_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 Runs
 ----
 

@@ -20,3 +20,5 @@ top-route-2,2026-12-26,4c62db9,fmon_top,GDS and full sign-off run,26.6,0.0,-54.0
 slice-route-8,2026-12-26,d1ed805,fmon_slice,GDS and full sign-off run (PASS),140.2,0.0,6.2,0,0,3729.3,chains restitched leaf by leaf; far clock gates given their own driver; 2817 hold buffers (4811); utilization 52.1%; one router marker against the keep-out left to DRC
 top-route-3,2026-12-26,01ed48f,fmon_top,GDS and full sign-off run (OPEN: slew),95.8,0.0,3.6,0,0,4531.8,views of slice-route-8; supply pairs at the slices' pin midpoint; hold repaired on the extracted routes (296 buffers and 563 nets) then slew (9 buffers and 14 nets) and by flavour (7 cells); 12 slew pins over the limit
 top-route-4,2026-12-26,10d7def,fmon_top,GDS and full sign-off run (PASS),125.4,0.0,3.6,0,0,4609.6,chains set again on the extracted routes in two rounds (112 cells) and by flavour (18 and 24 cells); 1283 hold-fix cells; slices -11.6 to +5.4 ps from the north region at FF; flat hold -3.1 ps FF and -4.0 ps SS
+top-route-5,2026-12-26,af8fd87,fmon_top,GDS and full sign-off run (PASS),125.4,0.0,3.6,0,0,4940.1,hold fix and final flavours with the slice views derated as flat timing reads them (early 0.87 on arcs and 1.27 on checks); 5816 hold buffers; resized cells legalized in the slew fix; flat-4 passes (hold +3.6 ps FF and +11.9 ps SS; setup +97.9 ps SS)
+clean-1,2026-12-26,af8fd87,both,stopped in the top's first detailed route,,,,,,,make signoff from a clean clone; slice and its sign-off identical to slice-route-8 (SIGNOFF PASS); top identical through global placement then detailed placement mirrored 11660 cells against 11659
