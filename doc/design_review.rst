@@ -340,5 +340,10 @@ The first full pass through both flows and sign-off left misses that were traced
        does not reproduce top-route-5 cell for cell, though every stage before it does (and the whole
        slice flow: slice-route-8's database, netlist and parasitics came out identical).
      - medium
-     - None yet: a clean build is judged on its own results (make signoff from a clean checkout).
+     - None yet: a clean build is judged on its own results (make signoff from a clean checkout). Seven
+       more runs of the stage from the clean build's global placement (in a scratch folder) mirrored
+       11,659, 11,660 and 11,659 as the flow runs it, 11,659 and 11,658 with address-space randomization
+       off (``setarch -R``), and 11,658 and 11,659 with the mirroring itself on one thread, so neither the
+       thread count nor the memory layout is the cause. Taking
+       ``optimize_mirroring`` out of the top's placement and tree stages is the next step.
      - open

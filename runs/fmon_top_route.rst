@@ -465,6 +465,18 @@ the top's own cell area grew from 4,609.6 to 4,940.1 um2 with the hold buffers, 
    goals      die_area_um2 1.2577e+05 (at most 1.35e+05)
    SIGNOFF PASS fmon_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+The project's own scripts on the final database pass: ``make check-scan-top`` shifts 64 bits through
+all 11 chains (44,099 flops), and ``make check-cellmix-top`` counts 37,074 standard cells of the top's
+own, 7.0% SLVT (8.3% of all 234,034 with the slices), and 20.3% of the core less the slices.
+
+``signoff run signoff/fmon_top.toml --release -j 5`` on the same database (run release_fmon_top,
+2026-12-27 00:35 to 02:00, beside the retransmission top's run), with the top's new row of
+runs/signoff.csv compared, passed the release bars as well:
+
+::
+
+   SIGNOFF PASS fmon_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Runs
 ----
 

@@ -10,8 +10,9 @@ credit return, out-of-order ones are dropped and untracked ones pass.
 ![routed fmon_slice](runs/slice_routed.png)
 
 The routed slice (run slice-route-8, signed off): ingress west, the SRAM block in the middle, egress and
-client east (flops blue, buffers green, other logic orange, memories grey). The routed top, eight slices
-stacked under the north region, is in runs/top_routed.png.
+client east (flops blue, buffers green, other logic orange, memories grey). The routed top (top-route-5), eight
+slices stacked under the north region, is in runs/top_routed.png, as its final report draws it
+(flow/fmon_top/figures.tcl and image.py).
 
 ## Targets and results
 
@@ -37,7 +38,7 @@ the command, which the flow's own BDD proof stands in for.
 | partition utilization | 53% after routing, about 2:1 | 52.1% with taps; core 152.550 x 76.140 um | slice-route-8 (scripts/cell_mix.py) |
 | outline | slice at most 12,500 um2, top at most 135,000 um2 | 12,448 um2 and 125,767 um2 | fmon_slice, fmon_top |
 | top channels | at most 12 um | 6.036 um | top-route-5 |
-| SLVT share | at most 35% of cells | slice 8.6%, top CELLMIX_TOP | slice-route-8, top-route-5 (scripts/cell_mix.py) |
+| SLVT share | at most 35% of cells | slice 8.6%, top 7.0% of its own 37,074 cells, 8.3% of all 234,034 | slice-route-8, top-route-5 (scripts/cell_mix.py) |
 | static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.87% and 0.85%; top VDD 0.80%, VSS 0.75% | fmon_slice, fmon_top |
 | DRC, LVS, routing | clean | both levels: 0 DRC beyond a stock block's, LVS pass, 0 router markers | fmon_slice, fmon_top |
 | port-register skew | within 5% of the period | slice 30.6 ps of 55.6 ps at SS; top 4.1 ps; flat 27.8 ps at slice 1 | fmon_slice, fmon_top, flat-4 |
@@ -51,7 +52,8 @@ across the slices' edges 7 to 34 ps better than flat timing did, which was flat-
 FF and -4.0 ps at SS). The top's hold fix and its final flavour swaps now derate the views' output arcs
 (early 0.87) and hold checks (early 1.27), values measured so that no slice pin reads better at the top
 than flat (flow/fmon_top/slice_derate.tcl). That cost 5,816 hold buffers on the slices' inputs and left the
-top's setup and its clock distribution as they were; flat setup at SS fell from +109.6 to +97.9 ps.
+top's setup and its clock distribution as they were; flat setup at SS fell from +109.6 to +97.9 ps. The
+top's own scripts pass on top-route-5: scan shift through 11 chains of 44,099 flops, and the cell mix.
 The records are runs/fmon_slice_route.rst, runs/fmon_top_route.rst (route 5), runs/fmon_slice_eco.rst,
 runs/clean_build.rst and doc/verification_flat.rst.
 
@@ -83,7 +85,13 @@ Open:
   tried again with signoff 1.6d on 2026-12-26, still undecided). ECO_TOP_STATUS Its flat timing passes
   (flat-eco-1 on slice-eco-2 and top-route-5: setup +100.0 ps at SS, hold +3.6 ps at FF and +12.5 ps at
   SS).
-- Release 1.0 is not made. RELEASE_STATUS
+- Release 1.0 is not made. The release bars pass at both levels of the base revision on the builds made
+  stage by stage: the slice in run release_fmon_slice (slice-route-8, 29 passed) and the top in run
+  release_fmon_top (top-route-5, 30 passed, with its row of runs/signoff.csv compared). Still missing: one
+  `make release` from a clean checkout (make signoff, make handoff and the release runs of every level),
+  and the retransmission revision's release runs, which its open equivalence item fails, since nothing may
+  be open in a release run. The hand-off command is `make handoff`; its base set was last written from
+  top-route-5 and the runs fmon_slice and fmon_top.
 
 `make signoff` rebuilds both revisions of both levels and runs all of it; it fails until every level says
 SIGNOFF PASS and every own script passes, so it fails on the retransmission revision's open item.
@@ -101,7 +109,7 @@ with Z3, KLayout, Python 3, and for `make model` rumur (Debian package).
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks, which CI runs through `.ci/run`: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through detailed placement with the flow's checks, `signoff run --early` on the placed slice and the synthesized top, and the floorplan and flow checks with their damaged inputs |
-| `make signoff` | both revisions of both levels rebuilt to GDS (the base slice, then side by side the top, the retransmission ECO on the slice and the frozen top with it), `signoff run` on each of the four configurations, the project's own scripts on the base databases and flat timing of the retransmission revision; the verdicts are printed at the end (about five hours at 8 threads; outside CI). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | both revisions of both levels rebuilt to GDS (the base slice, then side by side the top, the retransmission ECO on the slice and the frozen top with it), `signoff run` on each of the four configurations, the project's own scripts on the base databases and flat timing of the retransmission revision; the verdicts are printed at the end (outside CI; about five hours at 8 threads by the stage times of the runs in runs/, since no clean run has ended yet). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make release` | `make signoff`, then `make handoff`, then `signoff run --release` on each configuration, with every verdict printed |
 | `make model` | the Murphi models (outside CI) |
 | `make formal` | the proof of the counter snapshot |
