@@ -127,6 +127,9 @@ figures as the set's reports for both levels in both modes, in both sets.
      - the same constraints, with each layout's reference registers
      - the same
 
+The table names the files that ``make handoff`` writes into each set. The retransmission set in
+build/handoff/retransmission was last written from top-route-4 and is stale (see What was run).
+
 Every file of a set belongs to its revision. The two sets must not be mixed, because the top's timing in
 each set is computed with that set's slice views. A missing file of the ECO's slice or top stops
 ``make handoff-retransmission`` with its name.
@@ -348,7 +351,7 @@ constraints.
      - ``haddr[7]`` to ``u_ahb_slave.address_q[7]``
    * - output hold, FF
      - +42.0 ps
-     - +42.1 ps
+     - +42.0 ps
      - ``scan_out[9]`` from ``u_counters5.ring_q[0][194]`` (sign-off runs fmon_top and fmon_top_eco)
 
 No port path fails in either mode at any corner in either set.
@@ -406,22 +409,20 @@ These figures rest on it and are estimates:
 What was run
 ============
 
-Both sets were written by ``make -j2 handoff``, two threads a session, from the flow folders as they stand
-and after the sign-off runs fmon_top and fmon_top_eco had ended. Each set holds 36 files. The databases,
-GDS files and slice views that its ``sources.sha256`` lists are the files that its two sign-off runs
-recorded, and the runs record no netlist or SPEF. The timing sessions gave the sign-off runs' worst setup
-and hold slack to within 0.1 ps at both levels, in both modes and at all three corners, in both sets.
-``make handoff-fault`` takes the top's IR reports for the slice and times the slice with a SPEF cut off
-after half of its nets, and both fail with their own lines.
+The base set was written again on 27 December 2026 at 00:37 by ``make -j3 handoff-base`` with
+``HANDOFF_TOP_SIGNOFF=build/signoff/dev_fmon_top``, the folder of run fmon_top on top-route-5, two threads
+a session, after that run had ended. Only the top's files, reports and the IR reports were written anew;
+the slice's files are those of slice-route-8, as before. The set holds 36 files. Its timing sessions gave
+the top's sign-off figures to within 0.1 ps (setup +125.4 ps at SS, hold +3.6 ps at FF and +20.7 ps at SS
+in ``func``, +2.8 ps at TT in ``shift``).
 
-Before the sets were written, ``make top-eco-gds`` copied the netlist and SPEF of top-route-4 into the ECO
-top's folder and streamed the ECO top's GDS again. The new GDS differed from the one that fmon_top_eco had
-read only in the date fields of its library and cell headers, so the file that the run read was put back,
-and that file is in the retransmission set. ``make handoff`` then ran the final stage of top-route-4 again,
-because the flow's rule for that stage had gained two scripts after the stage was run. The stage wrote the
-same database, DEF and netlist byte for byte and a SPEF that differed in its date line only, and the SPEF
-of top-route-4 was put back before the base set was written again.
+The retransmission set was not written again, and still holds the top of top-route-4 from the first
+hand-off. ``make handoff-retransmission`` began the ECO again from its source copy, because the ECO's
+settings file now records its thread count, and it was stopped within a minute (*fmon_slice ECO runs*,
+Retransmission top on top-route-5). The figures of the retransmission revision above come from its
+sign-off run fmon_top_eco on top-route-5 and from sessions beside it.
 
-The hand-off constraints read at SS in place of the project's, and the worst input paths under Port
-budgets, come from sessions run beside the hand-off and not from ``make handoff``. The sets were not read
-by the chip's own tools, and no flat timing of the retransmission revision was run.
+The worst input paths under Port budgets come from sessions run beside the hand-off (one corner each, the
+set's netlist, SPEF and slice views with the project's constraints), not from ``make handoff``. Flat
+timing of the retransmission revision ran as flat-eco-1 and passes. The sets were not read by the chip's
+own tools.

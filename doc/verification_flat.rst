@@ -614,3 +614,9 @@ the slices' edges that failed in flat-3 pass: ``ingress1_tlast`` into slice 1 at
 ``u_slice4/u_decision.event_evict`` into link 4 at +11.9 ps at SS, and ``u_slice4/u_decision.event_packet``
 into link 4 at +21.3 ps (-4.0 ps in flat-3). Setup at SS fell from +109.6 to +97.9 ps, on
 ``ingress7_tvalid`` into slice 7, which carries hold buffers of the new fix.
+
+Run flat-eco-1, on 27 December 2026 at 00:35 (``make check-flat-eco``), read the final files of the
+retransmission revision: slice-eco-2 and the top of top-route-5 copied around it. It passes in both modes
+at every corner: setup +100.0 ps at SS, hold +3.6 ps at FF, +11.7 ps at TT and +12.5 ps at SS in func, and
++3.6, +5.0 and +11.2 ps in shift. Every slice's port registers lie within 27.3 ps of the mean of all
+registers at SS (slice 1), inside the window of 55.6 ps.

@@ -248,3 +248,36 @@ entries named func mode alone in this configuration; they now name both modes, a
 The only open item is the slice's own open equivalence item, which the levels check carries up. Flat timing
 was not run on the retransmission revision, so the boundary hold misses of flat-3 on the base revision
 must be taken to stand for it too.
+
+Retransmission top on top-route-5
+---------------------------------
+
+After route 5 of the base top (*fmon_top routing runs*, route 5), ``make top-eco-gds`` copied its final
+files into the ECO top's folder and streamed the GDS again around slice-eco-2's GDS (2026-12-27 00:27;
+``make -o`` kept the ECO slice's files as they stand, since its settings file now records the ECO's thread
+count and would otherwise start the ECO again). ``signoff run signoff/fmon_top_eco.toml -j 4 --record``
+(run fmon_top_eco, 00:37 to 02:14, beside the base top's release run) gave SIGNOFF OPEN again, with the same
+single open item, and renewed its row of runs/signoff.csv:
+
+::
+
+   slack      setup/func/SS  0.12537 ns, u_snapshot_cdc.index_q[6]$_DFFE_PP_/QN to u_snapshot_cdc.data[36]$_DFFE_PP_/D
+   slack      output_setup/func/SS 0.30074 ns, u_slice1/client_tkeep[31] to client1_tkeep[31]
+   slack      hold/func/FF   0.003647 ns, u_link5/event_pulse[10]$_DFF_P_/QN to u_counters5.event_q[10]$_DFF_P_/D
+   slack      output_hold/func/FF 0.042034 ns, u_counters5.ring_q[0][194]$_DFF_P_/QN to scan_out[9]
+   ir         drop/VDD 0.80386 % (at most 2), drop/VSS 0.75029 %
+   frozen     every kind and layer: 0 changes against the base top's DEF
+   levels     fmon_slice: build/signoff/fmon_slice_eco/report.json says OPEN
+   SIGNOFF OPEN fmon_top_eco (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+Flat timing of the retransmission revision on these files (flat-eco-1, ``make check-flat-eco``,
+2026-12-27 00:35) passes in both modes at every corner: setup +100.0 ps at SS, hold +3.6 ps at FF,
++11.7 ps at TT and +12.5 ps at SS in func, and every slice's port registers within 27.3 ps of the mean
+(*Ailanthus-FMON flat timing and port-register clocks*).
+
+The hand-off set of this revision was not written again: ``make handoff-retransmission``, started with the
+same ``-o`` options, still began the ECO again from its source copy (its synthesis and the base's
+elaboration) and was stopped within a minute. It had rewritten the source copy, the settings file, the
+inputs records of those two stages, the base's elaboration and their two logs, and touched none of the
+ECO's databases, netlists, views or GDS. The set in
+build/handoff/retransmission therefore still holds the top of top-route-4.

@@ -19,8 +19,8 @@ slices stacked under the north region, is in runs/top_routed.png, as its final r
 Both levels pass the whole of `signoff`: the slice on slice-route-8 (run fmon_slice: SIGNOFF PASS) and
 the top on top-route-5 (run fmon_top: SIGNOFF PASS, 29 checks passed). Flat timing of the hierarchy passes
 in both modes at every corner (flat-4), now that the top's hold repair times the slices' views as flat
-timing reads them. The slice also passes `signoff run --release` (run release_fmon_slice). These come from
-builds made stage by stage; the first clean `make signoff` (clean-1) reproduced the slice exactly and was
+timing reads them. Both levels also pass `signoff run --release` (runs release_fmon_slice and
+release_fmon_top). These come from builds made stage by stage; the first clean `make signoff` (clean-1) reproduced the slice exactly and was
 stopped in the top's routing (see Status). The RTL is frozen at commit 7c4c45a, with one change to the flow
 table's assertions since (see *RTL freeze* in the specification). The retransmission revision's slice
 (slice-eco-2) gives SIGNOFF OPEN, with only the equivalence of 30 flow-hash registers open as a fault of
@@ -72,8 +72,8 @@ Open:
   of top-route-5) rebuilt the slice and its sign-off run identically to slice-route-8 (SIGNOFF PASS, every
   figure equal) and was stopped during the top's first detailed route, so that the session could land; a
   whole clean run takes about five hours (runs/clean_build.rst). The top's detailed placement is not
-  repeatable (`optimize_mirroring` mirrored 11,660 instances in the clean run against 11,659 twice from
-  the same input), so a clean top is a layout of its own.
+  repeatable (`optimize_mirroring` mirrored from 11,658 to 11,660 instances in eight runs from the same
+  input, design review C9), so a clean top is a layout of its own.
 - The top's clock distribution misses the specification's own bound of 5 ps at FF and 10 ps at SS
   (slices -11.6 to +5.7 ps and -8.1 to +18.7 ps from the north region's flops in top-route-5). Three
   attempts are recorded in runs/fmon_top_route.rst: chains set at global route (route 3: -52.8 to -11.2 ps
@@ -82,16 +82,18 @@ Open:
   set for hold at the ports, which the hold repair with the slice derates now meets in flat timing.
 - The retransmission revision: its slice is SIGNOFF OPEN (slice-eco-2, the equivalence of 30 flow-hash
   registers open with a pending row whose reason starts with `tool:`, `make slice-eco-prove` in its place;
-  tried again with signoff 1.6d on 2026-12-26, still undecided). ECO_TOP_STATUS Its flat timing passes
-  (flat-eco-1 on slice-eco-2 and top-route-5: setup +100.0 ps at SS, hold +3.6 ps at FF and +12.5 ps at
-  SS).
+  tried again with signoff 1.6d on 2026-12-26, still undecided). The top around it (run fmon_top_eco on
+  top-route-5, frozen with 0 changes) is SIGNOFF OPEN with 29 checks passed, for the same item carried up
+  by the levels check. Its flat timing passes (flat-eco-1 on slice-eco-2 and top-route-5: setup +100.0 ps
+  at SS, hold +3.6 ps at FF and +12.5 ps at SS).
 - Release 1.0 is not made. The release bars pass at both levels of the base revision on the builds made
   stage by stage: the slice in run release_fmon_slice (slice-route-8, 29 passed) and the top in run
   release_fmon_top (top-route-5, 30 passed, with its row of runs/signoff.csv compared). Still missing: one
   `make release` from a clean checkout (make signoff, make handoff and the release runs of every level),
   and the retransmission revision's release runs, which its open equivalence item fails, since nothing may
   be open in a release run. The hand-off command is `make handoff`; its base set was last written from
-  top-route-5 and the runs fmon_slice and fmon_top.
+  top-route-5 and the runs fmon_slice and fmon_top, and the retransmission set, last written from
+  top-route-4, is stale (doc/integration.rst, What was run).
 
 `make signoff` rebuilds both revisions of both levels and runs all of it; it fails until every level says
 SIGNOFF PASS and every own script passes, so it fails on the retransmission revision's open item.
