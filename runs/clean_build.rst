@@ -10,8 +10,8 @@ Attempt 1 (clean-1)
 ===================
 
 ``make signoff SIGNOFF_FLAGS=--record``, started on 26 December 2026 at 22:27:12 UTC in a fresh clone of
-commit af8fd87 (flow of top-route-5), with ``../shared`` beside it and an empty ``build/``. Two earlier
-starts the same evening (at dbb26a9 and cfbce59) were stopped within 25 minutes, because the flow
+commit af8fd87 (flow of top-route-5), with an empty ``build/``. Two earlier
+starts the same evening (at dbb26a9 and cfbce59) were stopped after 51 and 20 minutes, because the flow
 changed under them: the top's hold fix took the slice derates, and a trial of the new slew stage (on
 route 5) stopped on a resized register, which the start at cfbce59 would have met too.
 
