@@ -344,6 +344,14 @@ The first full pass through both flows and sign-off left misses that were traced
        more runs of the stage from the clean build's global placement (in a scratch folder) mirrored
        11,659, 11,660 and 11,659 as the flow runs it, 11,659 and 11,658 with address-space randomization
        off (``setarch -R``), and 11,658 and 11,659 with the mirroring itself on one thread, so neither the
-       thread count nor the memory layout is the cause. Taking
-       ``optimize_mirroring`` out of the top's placement and tree stages is the next step.
+       thread count nor the memory layout is the cause. Two more runs of the stage on 27 December 2026
+       (4 threads, from top-route-5's global placement, the database written just before the mirroring)
+       wrote identical databases up to ``optimize_mirroring``, which then mirrored 11,658 and 11,659
+       instances (HPWL 246,693.6 and 246,693.3 um, -1.8% in both): the two results differ in three
+       instances only, the repeaters wire7558 to wire7560 (BUFx16f) that stand one above the other at
+       x = 76.194 um on one north-south net, mirrored in alternation the one way or the other. The
+       repair before it is repeatable; the mirroring settles that chain, whose two alternating states
+       differ by 0.3 um, in an order that changes from run to run. Taking ``optimize_mirroring`` out of the top's placement and
+       tree stages is the next step; it changes every later stage of the top, so it waits for a full
+       run of its own.
      - open
