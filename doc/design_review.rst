@@ -351,7 +351,9 @@ The first full pass through both flows and sign-off left misses that were traced
        instances only, the repeaters wire7558 to wire7560 (BUFx16f) that stand one above the other at
        x = 76.194 um on one north-south net, mirrored in alternation the one way or the other. The
        repair before it is repeatable; the mirroring settles that chain, whose two alternating states
-       differ by 0.3 um, in an order that changes from run to run. Taking ``optimize_mirroring`` out of the top's placement and
-       tree stages is the next step; it changes every later stage of the top, so it waits for a full
-       run of its own.
-     - open
+       differ by 0.3 um, in an order that changes from run to run. Without ``optimize_mirroring`` in the top's detailed placement and
+       tree stages, two runs from that global placement (3 threads each, side by side) wrote identical
+       databases of both stages, and the tree stage ended at +27.0 ps setup and +5.0 ps hold against
+       the flow's +22.7 and +4.5 with the mirroring. The top flow now runs without it
+       (see the clean build record, clean-2); the slice keeps it, since the slice flow repeats exactly.
+     - open until a clean build's top is rebuilt identically

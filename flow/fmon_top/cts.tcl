@@ -95,7 +95,9 @@ repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 5
 join_groups
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: at the top it settles a stack of repeaters on one north-south net, whose
+# alternating orientations are almost equally long, differently from run to run with the same input
+# and thread count, so no two builds came out alike (design review, C9). The slice keeps it.
 check_legal "placement after repair"
 global_connect
 

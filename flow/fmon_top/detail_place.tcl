@@ -19,7 +19,9 @@ estimate_parasitics -placement
 repair_timing -setup -verbose -repair_tns 100
 join_groups
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: at the top it settles a stack of repeaters on one north-south net, whose
+# alternating orientations are almost equally long, differently from run to run with the same input
+# and thread count, so no two builds came out alike (design review, C9). The slice keeps it.
 
 utl::teeStringBegin
 check_placement -verbose
