@@ -67,6 +67,7 @@ $(ECO_SLICE)/2_base.inputs: $(ECO_BASE_RTL) $(ECO_BASE_CONFIG) $(ECO_SLICE_SETTI
 	$(inputs_hash)
 
 $(ECO_SLICE)/2_base.rtlil: $(ECO_SLICE)/2_base.inputs
+	@mkdir -p $(ECO_SLICE)/logs
 	rm -rf $(ECO_SLICE_BASE_ORFS)
 	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) WORK_HOME=$(abspath $(ECO_SLICE_BASE_ORFS)) \
 	  NUM_CORES=$(NUM_CORES) ASAP7_USE_VT="$(SLICE_VT)" DONT_USE_CELLS="$(SLICE_DONT_USE)" do-yosys-canonicalize \
