@@ -354,6 +354,9 @@ The first full pass through both flows and sign-off left misses that were traced
        differ by 0.3 um, in an order that changes from run to run. Without ``optimize_mirroring`` in the top's detailed placement and
        tree stages, two runs from that global placement (3 threads each, side by side) wrote identical
        databases of both stages, and the tree stage ended at +27.0 ps setup and +5.0 ps hold against
-       the flow's +22.7 and +4.5 with the mirroring. The top flow now runs without it
-       (see the clean build record, clean-2); the slice keeps it, since the slice flow repeats exactly.
+       the flow's +22.7 and +4.5 with the mirroring. The top flow now runs without it,
+       and the clean build clean-2 wrote both stages' databases identical to those trials' (four runs
+       alike; *Clean builds (make signoff)*, Attempt 2). The slice keeps it, since the slice flow repeats
+       exactly. The top's later stages (routing and the fixes on extracted routes) have been built once
+       from that placement, so their repeatability is not shown yet.
      - open until a clean build's top is rebuilt identically

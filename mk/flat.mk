@@ -50,8 +50,11 @@ check-flat-fault:
 	  echo "check-flat-fault: passed with the ingress_tvalid net loaded"; exit 1; fi
 	grep "FAIL: flat func slow: setup wns" $(FLAT_FAULT)/setup/run.log
 
-	@echo "port clock: capacitance of the clock root net of u_slice6 times 20"
-	$(CHECKS_PYTHON) scripts/flat_fault.py scale-cap --spef $(FLAT_SLICE)/6_final.spef --net clknet_0_clk --factor 20 \
+	# times 20 moved u_slice6's port registers 52.6 ps from the mean on the clean build clean-2, inside
+	# the 55.6 ps window, where top-route-5's less even distribution had put them outside it: times 40
+	# moves them by about twice that on either layout
+	@echo "port clock: capacitance of the clock root net of u_slice6 times 40"
+	$(CHECKS_PYTHON) scripts/flat_fault.py scale-cap --spef $(FLAT_SLICE)/6_final.spef --net clknet_0_clk --factor 40 \
 	  --out $(FLAT_FAULT)/clock
 	if $(FLAT_RUN) --instance-spef u_slice6=$(FLAT_FAULT)/clock/6_final.spef --modes func --corners slow --flat-only \
 	    --out $(FLAT_FAULT)/clock/run > $(FLAT_FAULT)/clock/run.log 2>&1; then \
