@@ -422,6 +422,14 @@ settings file now records its thread count, and it was stopped within a minute (
 Retransmission top on top-route-5). The figures of the retransmission revision above come from its
 sign-off run fmon_top_eco on top-route-5 and from sessions beside it.
 
+The clean build clean-2 (*Clean builds (make signoff)*, Attempt 2) built the top again, placed without
+``optimize_mirroring``, and its own run fmon_top passes sign-off (SIGNOFF PASS, setup +126.6 ps at SS,
+hold +0.9 ps at FF in ``shift`` and +3.9 ps in ``func``, output hold +42.8 ps, IR drop 0.80% and 0.75%,
+653.05 mW). Its outline, pins and supply pins are those of the floorplan that every route of the top
+shares; its clock insertion differs slightly (``clk`` mean 714.7 ps at SS and 466.0 ps at FF at the north
+region's registers, against 708.3 and 467.1 ps in top-route-5). Neither hand-off set was written from it,
+and the figures of this document that name top-route-5 are that route's.
+
 The worst input paths under Port budgets come from sessions run beside the hand-off (one corner each, the
 set's netlist, SPEF and slice views with the project's constraints), not from ``make handoff``. Flat
 timing of the retransmission revision ran as flat-eco-1 and passes. The sets were not read by the chip's

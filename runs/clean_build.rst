@@ -128,7 +128,41 @@ What it gave, stage by stage (times in UTC, figures from each stage's log):
      - SIGNOFF OPEN, 28 passed, open: equiv (the pending tool row, tried again with signoff 1.6d: still
        undecided)
 
-@@CLEAN2TOP@@
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - run or check (on the base databases)
+     - time
+     - result
+   * - fmon_top sign-off (``--record``, 8 jobs)
+     - 08:03 to 08:50
+     - SIGNOFF PASS, 29 passed: setup +126.6 ps at SS; hold +0.9 ps at FF in shift (``scan_enable`` to
+       ``u_counters0.ring_q[0][173]``/SE), +3.9 ps at FF in func; output hold +42.8 ps; IR drop VDD 0.80%,
+       VSS 0.75%; 653.05 mW; 37,199 cells, 4,947.3 um2; 0 router markers; mutants 27 of 30 and 19 of 20
+   * - own checks (make signoff-checks)
+     - 08:04 to 08:50
+     - floorplan, four-state reset and its fault run, scan shift (8 chains of 4,758 flops; 11 chains of
+       44,099) and its fault run, cell mix (slice 8.6% SLVT and 52.1%; top 7.0% of 37,199, 8.3% of
+       234,159) and its fault run, flat timing: PASS (setup +101.1 ps at SS; hold +3.9 ps at FF, +8.4 at
+       TT, +14.5 at SS in func, +2.5 at FF in shift; port registers at most 20.4 ps from the mean, window
+       55.6 ps). The flat check's fault run failed in its third case, see below
+   * - make signoff's verdicts
+     - 08:50:25
+     - fmon_slice PASS, fmon_top PASS, fmon_slice_eco OPEN, fmon_top_eco still running (started by hand),
+       own checks failed (check-flat-fault), retransmission checks not run by this make
+
+The flat check's fault run makes four faulty copies of the slice's files, each of which must fail flat
+timing with its own line. The third loads the clock root net of ``u_slice6`` 20 times, so that its port
+registers leave the 5% window. On clean-2's top that moved them to 52.6 ps from the mean of all
+registers, inside the 55.6 ps window (top-route-5's less even distribution had put them outside), so the
+faulty run failed on hold (-10.9 ps) and not on the window, and the case failed as it is written to. The
+case now loads the root 40 times (commit 57f54cc), and the whole fault run was rerun on the clean-2 build
+after make signoff: it passed (08:51 to 09:05 UTC; the late-clock case's faulty run put u_slice6's port registers 91.2 ps from the mean, beyond the 55.6 ps window, and every other case failed with its own line as before).
+
+make release was stopped at 08:50:35, after make signoff's verdicts and in the first step of make
+handoff, because the hand-off and the four release runs would have ended after this session's landing
+time; none of them gave a result. The retransmission top (``make -j1 top-eco-gds``, then its run at 4 jobs, by hand from 08:03) had passed every check that it had finished by 09:08 (frozen 22 of 22 with no change against clean-2's top, slack, ir, lvs, routing, gatesim and the rest) and was still in its levels, mutants and DRC checks when the session landed; it was stopped then, with no verdict, and ``make -j1 check-flat-eco`` did not run.
 
 The top's clock distribution in this build, from its final report against the north region's flops:
 slices -4.9 to +6.2 ps at FF and -5.0 to +6.4 ps at SS (top-route-5: -11.5 to +5.8 and -8.3 to +18.5 by
@@ -138,9 +172,8 @@ The final report does not print the links' registers, which were not measured on
 What remains
 ============
 
-A clean ``make signoff`` needs about five hours on this machine at 8 threads when nothing else runs: the
-slice about one hour, the top about three (its clock fix, hold fix and slew fix each end in a detailed
-route of the whole die of about 30 minutes), and the sign-off runs of both tops about one hour side by
-side. It is to be started at the beginning of a session with the machine to itself. Because the top's
-detailed placement is not repeatable (design review, C9), that build's top is a layout of its own and is
-judged by its own sign-off runs, not by top-route-5's.
+A clean ``make release`` with nothing taken in while it runs: it rebuilds everything (about six hours
+here, clean-2 took 6 h 9 min to the end of make signoff), then writes both hand-off sets and runs the
+release bars. Both levels of the base revision are expected to come out as in clean-2, since every stage
+of the slice and the top's stages through the tree repeat exactly; whether the top's later stages repeat
+is what that run shows (design review, C9).
