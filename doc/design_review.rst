@@ -357,6 +357,8 @@ The first full pass through both flows and sign-off left misses that were traced
        the flow's +22.7 and +4.5 with the mirroring. The top flow now runs without it,
        and the clean build clean-2 wrote both stages' databases identical to those trials' (four runs
        alike; *Clean builds (make signoff)*, Attempt 2). The slice keeps it, since the slice flow repeats
-       exactly. The top's later stages (routing and the fixes on extracted routes) have been built once
-       from that placement, so their repeatability is not shown yet.
-     - open until a clean build's top is rebuilt identically
+       exactly. The second clean build, clean-3 (27 December 2026, commit 0965f7d, nothing taken in),
+       wrote every database of the top identical to clean-2's, from synthesis through routing, both
+       clock-fix rounds, the hold and slew fixes to the final database, netlist and DEF (the SPEF differs
+       in its date line only), so the whole top flow now repeats at its pinned 8 threads.
+     - closed: clean-3 (*Clean builds (make signoff)*, Attempt 3)

@@ -169,11 +169,106 @@ slices -4.9 to +6.2 ps at FF and -5.0 to +6.4 ps at SS (top-route-5: -11.5 to +5
 the same report). SS is now within the specification's 10 ps; FF misses its 5 ps by 1.2 ps at slice 4.
 The final report does not print the links' registers, which were not measured on this build.
 
+Attempt 3 (clean-3)
+===================
+
+``make signoff SIGNOFF_FLAGS=--record``, started on 27 December 2026 at 09:27:52 UTC in a fresh clone of
+commit 0965f7d with an empty ``build/``. Nothing was taken into the clone while it ran. Beside it, on the
+same clone's finished databases and in folders of their own, two release runs of the slices were started
+by hand (below); they change no file that make reads.
+
+Every database was compared with clean-2's by its checksum as it was written (``md5sum`` of the ``.odb``
+files; the GDS files differ in their date stamps only).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - stage
+     - time (UTC)
+     - result
+   * - slice synthesis to GDS
+     - 09:28 to 10:25
+     - every stage's database identical to clean-2's, hence to slice-route-8's (fourth time)
+   * - fmon_slice sign-off (``--record``, 4 jobs)
+     - 10:25 to 10:37
+     - SIGNOFF PASS, 28 passed; runs/signoff.csv unchanged by the record (figures equal)
+   * - top synthesis to global route
+     - 10:25 to 10:52
+     - every database identical to clean-2's: synthesis, floorplan, grid, scan, global and detailed
+       placement, tree (``4_1_cts`` 70efd4a3, as in four earlier runs) and global route
+   * - top detailed route
+     - to 11:36
+     - identical to clean-2's
+   * - clock fix, round 1
+     - to 12:14
+     - identical to clean-2's
+   * - clock fix, round 2
+     - to 12:53
+     - identical to clean-2's
+   * - hold fix (slice views derated)
+     - to 13:50
+     - identical to clean-2's (6,190 hold buffers)
+   * - slew fix
+     - to 14:26
+     - identical to clean-2's
+   * - final flavour swaps, reports, GDS
+     - to 14:32
+     - final database, netlist and DEF identical to clean-2's; the SPEF differs in its date line only.
+       Final report as clean-2's: setup +126.6 ps at SS, hold +3.9 ps at FF and +14.5 ps at SS in func,
+       hclk setup +727.9 ps
+   * - retransmission ECO on the slice (2 threads)
+     - 10:37 to 11:51
+     - final database and netlist identical to clean-2's and slice-eco-2's
+   * - fmon_slice_eco sign-off (``--record``, 4 jobs)
+     - 11:51 to 12:07
+     - SIGNOFF OPEN, 28 passed; open: equiv, the pending tool row (30 of 4,758 registers' next states
+       undecided, u_hash.lookup_set among them; signoff 1.6d)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - run or check
+     - time (UTC)
+     - result
+   * - release_fmon_slice (``signoff run signoff/fmon_slice.toml --release -j 3``, by hand in its own
+       folder, on clean-3's slice)
+     - 11:06 to 11:23
+     - SIGNOFF PASS, 29 passed
+   * - release_fmon_slice_eco (the same for the retransmission slice)
+     - 12:09 to 12:28
+     - SIGNOFF FAIL, 29 passed, failed: equiv. Nothing may be open in a release run, so the tool row fails
+       here by rule; this is the listed miss of the retransmission revision
+   * - fmon_top sign-off (``--record``, 8 jobs)
+     - 14:32 to 15:07
+     - SIGNOFF PASS, 29 passed; every figure equal to clean-2's (setup +126.6 ps at SS; hold +0.9 ps at FF
+       in shift, +3.9 ps at FF in func; IR drop 0.80%; 653.05 mW; 37,199 cells, 4,947.3 um2; 0 router
+       markers), so runs/signoff.csv is unchanged by the record
+   * - own checks (make signoff-checks)
+     - 14:32 to 14:58
+     - all passed: floorplan, four-state reset, scan shift (8 chains of 4,758 flops; 11 chains of 44,099),
+       cell mix (slice 8.6% SLVT and 52.1%; top 7.0%, 8.3% of 234,159), flat timing (setup +101.1 ps at
+       SS; hold +3.9 ps at FF, +14.5 at SS in func, +2.5 at FF in shift; port registers at most 20.4 ps
+       from the mean, window 55.6 ps), and the fault run of each; the flat fault run's late-clock case
+       failed as it must (u_slice6's port registers 91.2 ps from the mean)
+   * - retransmission top (``make -j1 top-eco-gds``, then fmon_top_eco at 4 jobs)
+     - from 14:32
+     - GDS written at 14:32. By 15:17 its run had passed 27 checks (frozen, equiv, slack, ir, lvs,
+       routing, gatesim among them, none failed) and was in its levels, mutants and DRC checks; it was
+       stopped with the landing of this work, with no verdict, and ``make -j1 check-flat-eco`` had not
+       started
+
+make signoff had not printed its verdicts when it was stopped. The base revision's part of it ended at
+15:07:35, 5 h 40 min after the start: both levels SIGNOFF PASS and every own script passed.
+
 What remains
 ============
 
-A clean ``make release`` with nothing taken in while it runs: it rebuilds everything (about six hours
-here, clean-2 took 6 h 9 min to the end of make signoff), then writes both hand-off sets and runs the
-release bars. Both levels of the base revision are expected to come out as in clean-2, since every stage
-of the slice and the top's stages through the tree repeat exactly; whether the top's later stages repeat
-is what that run shows (design review, C9).
+The retransmission top's run and flat timing on a clean build, and the release: ``make release`` (make
+signoff, then make handoff and the four release runs) takes about eight hours from an empty ``build/``,
+longer than one working session. Since the flow repeats exactly, the clone of clean-3 holds the databases
+that make would build; ``make release SIGNOFF_FLAGS=--record`` in it finds every stage current, so it
+runs the four sign-off runs, the own scripts, both hand-off sets and the release runs on clean-3's build,
+about three hours. ``make handoff-base`` was run on clean-2's identical build (27 December 2026, 09:40 to
+09:47 UTC) and wrote its 36 files and manifest.
