@@ -1153,8 +1153,8 @@ own clock routes (within 2.8 ps at the slices' pins), but its detailed route did
 part of the flow (*fmon_top routing runs*, Symmetric tree trial).
 
 The clean build clean-2 (the same flow, with the top's placement no longer mirrored) gives slices from
--4.9 to +6.2 ps at FF and from -5.0 to +6.4 ps at SS by its final report: within the 10 ps at SS, and
-1.2 ps over the 5 ps at FF at slice 4 (*Clean builds (make signoff)*, Attempt 2). The bound at FF stays
+-4.8 to +6.3 ps at FF and from -5.0 to +6.4 ps at SS by its final report: within the 10 ps at SS, and
+1.3 ps over the 5 ps at FF at slice 4 (*Clean builds (make signoff)*, Attempt 2). The bound at FF stays
 missed.
 
 Power

@@ -18,7 +18,7 @@ HANDOFF_ECO_TOP_DIR ?= build/eco/flow/fmon_top
 HANDOFF_ECO_SLICE_SIGNOFF ?= build/signoff/fmon_slice_eco
 HANDOFF_ECO_TOP_SIGNOFF ?= build/signoff/fmon_top_eco
 
-.PHONY: handoff handoff-base handoff-retransmission handoff-fault
+.PHONY: handoff handoff-base handoff-retransmission handoff-fault port-paths
 
 handoff: handoff-base handoff-retransmission
 
@@ -139,3 +139,27 @@ handoff-fault:
 	    scripts/handoff_timing.tcl > $(HANDOFF_FAULT)/cut/timing.log 2>&1; then \
 	  echo "handoff-fault: timing passed with half of the SPEF"; exit 1; fi
 	grep "drivers without parasitics" $(HANDOFF_FAULT)/cut/timing.log
+
+# The worst port paths of the top in func mode at SS and FF, for each revision, from the databases and
+# slice views that the hand-off sets are written from (scripts/port_paths.tcl). Not part of a set and not
+# listed in its manifest; it builds nothing and stops at a missing database or view.
+PORT_PATHS_OUT := $(HANDOFF_OUT)/port_paths
+PORT_PATHS_CORNERS := slow fast
+
+port-paths:
+	@mkdir -p $(PORT_PATHS_OUT)
+	@for rev in base retransmission; do \
+	  if [ $$rev = base ]; then top=$(HANDOFF_TOP_DIR); views=$(HANDOFF_SLICE_VIEWS); \
+	  else top=$(HANDOFF_ECO_TOP_DIR); views=$(HANDOFF_ECO_SLICE_VIEWS); fi; \
+	  for corner in $(PORT_PATHS_CORNERS); do \
+	    for file in $$top/6_final.odb $$top/6_final.spef $$views/fmon_slice_$$corner.lib; do \
+	      test -f $$file || { echo "port-paths: missing $$file"; exit 1; }; done; \
+	    out=$(PORT_PATHS_OUT)/$$rev.fmon_top.func.$$corner; \
+	    env PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) HANDOFF_LEVEL=fmon_top HANDOFF_MODE=func \
+	      HANDOFF_CORNER=$$corner HANDOFF_DB=$$top/6_final.odb HANDOFF_SPEF=$$top/6_final.spef \
+	      HANDOFF_SLICE_LIB=$$views/fmon_slice_$$corner.lib PORT_PATHS_REPORT=$$out.rpt \
+	      $(OPENROAD) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) scripts/port_paths.tcl > $$out.log 2>&1 \
+	      || { tail -20 $$out.log; echo "port-paths: $$rev at $$corner failed, see $$out.log"; exit 1; }; \
+	    grep -E '^(input|output) (setup|hold):' $$out.rpt | sed "s/^/$$rev $$corner: /"; \
+	  done; \
+	done

@@ -165,8 +165,9 @@ handoff, because the hand-off and the four release runs would have ended after t
 time; none of them gave a result. The retransmission top (``make -j1 top-eco-gds``, then its run at 4 jobs, by hand from 08:03) had passed every check that it had finished by 09:08 (frozen 22 of 22 with no change against clean-2's top, slack, ir, lvs, routing, gatesim and the rest) and was still in its levels, mutants and DRC checks when the session landed; it was stopped then, with no verdict, and ``make -j1 check-flat-eco`` did not run.
 
 The top's clock distribution in this build, from its final report against the north region's flops:
-slices -4.9 to +6.2 ps at FF and -5.0 to +6.4 ps at SS (top-route-5: -11.5 to +5.8 and -8.3 to +18.5 by
-the same report). SS is now within the specification's 10 ps; FF misses its 5 ps by 1.2 ps at slice 4.
+slices -4.8 to +6.3 ps at FF and -5.0 to +6.4 ps at SS (top-route-5: -11.5 to +5.8 and -8.3 to +18.5 by
+the same report). SS is now within the specification's 10 ps; FF misses its 5 ps by 1.3 ps at slice 4. (Earlier versions of this record gave -4.9 to +6.2 ps at FF,
+taken as differences of the report's rounded columns; the report prints -4.8 and +6.3.)
 The final report does not print the links' registers, which were not measured on this build.
 
 Attempt 3 (clean-3)

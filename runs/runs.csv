@@ -22,5 +22,5 @@ top-route-3,2026-12-26,01ed48f,fmon_top,GDS and full sign-off run (OPEN: slew),9
 top-route-4,2026-12-26,10d7def,fmon_top,GDS and full sign-off run (PASS),125.4,0.0,3.6,0,0,4609.6,chains set again on the extracted routes in two rounds (112 cells) and by flavour (18 and 24 cells); 1283 hold-fix cells; slices -11.6 to +5.4 ps from the north region at FF; flat hold -3.1 ps FF and -4.0 ps SS
 top-route-5,2026-12-26,af8fd87,fmon_top,GDS and full sign-off run (PASS),125.4,0.0,3.6,0,0,4940.1,hold fix and final flavours with the slice views derated as flat timing reads them (early 0.87 on arcs and 1.27 on checks); 5816 hold buffers; resized cells legalized in the slew fix; flat-4 passes (hold +3.6 ps FF and +11.9 ps SS; setup +97.9 ps SS)
 clean-1,2026-12-26,af8fd87,both,stopped in the top's first detailed route,,,,,,,make signoff from a clean clone; slice and its sign-off identical to slice-route-8 (SIGNOFF PASS); top identical through global placement then detailed placement mirrored 11660 cells against 11659
-clean-2,2026-12-27,2d2a0da (65ea61e and c92ac52 taken in),both,make signoff to its end: fmon_slice and fmon_top SIGNOFF PASS,126.6,0.0,0.9,0,0,4947.3,clean clone; slice identical to slice-route-8; top without optimize_mirroring (placement and tree identical in four runs); 6190 hold buffers; clock distribution -4.9 to +6.2 ps FF and -5.0 to +6.4 ps SS; flat check PASS (hold +3.9 ps FF); flat fault run failed in its late-clock case (x20 too weak; now x40)
+clean-2,2026-12-27,2d2a0da (65ea61e and c92ac52 taken in),both,make signoff to its end: fmon_slice and fmon_top SIGNOFF PASS,126.6,0.0,0.9,0,0,4947.3,clean clone; slice identical to slice-route-8; top without optimize_mirroring (placement and tree identical in four runs); 6190 hold buffers; clock distribution -4.8 to +6.3 ps FF and -5.0 to +6.4 ps SS; flat check PASS (hold +3.9 ps FF); flat fault run failed in its late-clock case (x20 too weak; now x40)
 clean-3,2026-12-27,0965f7d,both,make signoff: fmon_slice and fmon_top SIGNOFF PASS; retransmission top stopped in its run,126.6,0.0,0.9,0,0,4947.3,clean clone with nothing taken in; every database of both levels identical to clean-2's (whole top flow repeats); own scripts all pass; base part ended after 5 h 40 min; release_fmon_slice PASS and release_fmon_slice_eco FAIL (equiv tool row) by hand

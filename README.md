@@ -44,7 +44,7 @@ table's assertions since (see *RTL freeze* in the specification). The retransmis
 | static IR drop | 3% (1.0% slice, 2.0% top) | slice 0.87% and 0.85%; top VDD 0.80%, VSS 0.75% | fmon_slice, fmon_top |
 | DRC, LVS, routing | clean | both levels: 0 DRC beyond a stock block's, LVS pass, 0 router markers | fmon_slice, fmon_top |
 | port-register skew | within 5% of the period | slice 30.6 ps of 55.6 ps at SS; top 4.1 ps; flat 20.4 ps at slice 4 | fmon_slice, fmon_top, clean-3 flat check |
-| clock distribution (the specification's own bound) | slices within 5 ps of the north region at FF, 10 ps at SS | -4.9 to +6.2 ps at FF (a miss, slice 4), -5.0 to +6.4 ps at SS (met) | clean-3 final report |
+| clock distribution (the specification's own bound) | slices within 5 ps of the north region at FF, 10 ps at SS | -4.8 to +6.3 ps at FF (a miss, slice 4), -5.0 to +6.4 ps at SS (met) | clean-3 final report |
 | size | about 24,000 cells a slice, 12,000 top | 18,709 a slice and 21,406 top own at synthesis; 24,620 a slice and 37,199 top own routed | runs/sizing.rst, clean-3 |
 | mutants | 26 of 30, 14 of 20 control | slice 28/30 and 20/20; top 27/30 and 19/20 | fmon_slice, fmon_top |
 | coverage | 90% lines and branches | slice 100% and 100%; top 98.9% and 98.0% | fmon_slice, fmon_top |
@@ -81,7 +81,7 @@ Open:
   The whole make takes about seven hours (slice 58 min, top 4 h 7 min, the top's run 35 min, the
   retransmission top's run about 90 min at 4 jobs beside it, then its flat timing).
 - The top's clock distribution misses the specification's own bound of 5 ps at FF: in clean-2 and clean-3
-  (identical) the slices lie from -4.9 to +6.2 ps at FF (slice 4 over by 1.2 ps) and from -5.0 to +6.4 ps
+  (identical) the slices lie from -4.8 to +6.3 ps at FF (slice 4 over by 1.3 ps) and from -5.0 to +6.4 ps
   at SS (within 10 ps) of the north region's flops; top-route-5 had -11.6 to +5.7 and -8.1 to +18.7 ps.
   Three attempts are recorded in runs/fmon_top_route.rst: chains set at global route (route 3: -52.8 to
   -11.2 ps at FF), chains set again on the extracted routes (route 4: -11.6 to +5.4 ps) and a tree
