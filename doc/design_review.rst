@@ -289,7 +289,8 @@ The first full pass through both flows and sign-off left misses that were traced
        Clocking). The trunk still has no spacing rule, and the hold fix's routes beside it moved every slice
        by 8.5 ps, so the 5 ps at FF is not met.
      - top-route-4: slices -11.6 to +5.4 ps from the north region's flops at FF, links -5.4 to +1.0 ps;
-       top-route-5: -11.6 to +5.7 ps and -5.2 to +1.2 ps; open against the 5 ps
+       top-route-5: -11.6 to +5.7 ps and -5.2 to +1.2 ps; clean-2 and clean-3 (release 1.0): -4.8 to
+       +6.3 ps at FF by the final report; open against the 5 ps (signoff/pending, clock-distribution)
    * - C2
      - The slice carried 4,811 hold buffers (2,969 on scan hops, 936 at input ports, 850 functional, 56 at
        memory pins), which put its utilization at 53.3%.

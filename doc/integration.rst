@@ -2,21 +2,24 @@
 Ailanthus-FMON integration
 ==========================
 
-The chip places ``fmon_top`` as one hard block of 171.126 x 734.940 um (top-route-5). It contains eight
-instances of the hardened partition ``fmon_slice`` (154.710 x 80.460 um, slice-route-8), stacked in R0 from
+The chip places ``fmon_top`` as one hard block of 171.126 x 734.940 um. It contains eight
+instances of the hardened partition ``fmon_slice`` (154.710 x 80.460 um), stacked in R0 from
 ``u_slice0`` at the south, and the top level's own logic in a north region. The top routes on M1 to M7 and
 the slice on M1 to M6, so the chip routes over the block on M8 and above. The function behind the pins is
 given in *Ailanthus-FMON interface*, and the floorplan and clock plan in *Ailanthus-FMON specification*.
 
-Both levels of the base revision pass sign-off, and so does flat timing of the two together (see Views).
-The slice passes sign-off in run fmon_slice (on slice-route-8) and the top in run fmon_top (on
-top-route-5), both with the verdict SIGNOFF PASS. The retransmission revision is
-not signed off. Its slice (run fmon_slice_eco, on slice-eco-2) and its top (run fmon_top_eco, the top of
-top-route-5 around the slice of slice-eco-2) both end SIGNOFF OPEN. The equivalence check of the ECO
-slice leaves the next states of 30 flow-hash registers undecided, which ``signoff/pending`` lists as a tool
-row with the flow's BDD proof in its place, and the top's run carries that open item up through its check
-of the levels below. The other checks of both runs passed, apart from those that do not apply to them. The
-figures below come from these four runs, from the layouts and from the hand-off sets written from them.
+This document describes release 1.0, which ``make release`` made at commit 0965f7d (run release-1, on
+the databases of the clean build clean-3, *Release 1.0 (make release)*). Both levels of the base revision pass sign-off
+and the release bars, and so does flat timing of the two together (see Views). The slice passes in run
+fmon_slice and the top in run fmon_top, both with the verdict SIGNOFF PASS, and in their release runs
+release_fmon_slice and release_fmon_top. The retransmission revision is not signed off. Its slice (run
+fmon_slice_eco) and its top (run fmon_top_eco, the base top around the ECO slice) both end SIGNOFF OPEN.
+The equivalence check of the ECO slice leaves the next states of 30 flow-hash registers undecided, which
+``signoff/pending`` lists as a tool row with the flow's BDD proof in its place, and the top's run carries
+that open item up through its check of the levels below. The other checks of both runs passed, apart from
+those that do not apply to them. Since nothing may be open in a release run, both levels of the
+retransmission revision fail the release bars on that item alone. The figures below come from these runs,
+from the layouts and from the hand-off sets written in release-1, unless a figure names another run.
 
 Views
 =====
@@ -69,10 +72,9 @@ on paths across a slice's edge reads 7 to 34 ps better through them than through
 hold repair therefore timed the views with derates (early 0.87 on their arcs and 1.27 on their hold
 checks) that make no slice pin read better than flat, and a chip team that times the block through the
 views should apply the same derates to the ``fmon_slice`` instances, or time the hierarchy flat. Timing of
-the whole hierarchy is the project's flat check: its run flat-4 on slice-route-8 and top-route-5 passes in
-both modes at every corner, with hold +3.6 ps at FF and +11.9 ps at SS, and its run flat-eco-1 on the
-retransmission revision passes with hold +3.6 ps at FF and +12.5 ps at SS (*Ailanthus-FMON flat timing and
-port-register clocks*).
+the whole hierarchy is the project's flat check. In release-1 it passes on both revisions in both modes
+at every corner, with hold in ``func`` of +3.9 ps at FF and +14.5 ps at SS in each, and in ``shift`` of
++2.5 ps (base) and +2.2 ps (retransmission) at FF (*Ailanthus-FMON flat timing and port-register clocks*).
 
 The project's constraints count the port budgets from the register nearest the mean clock arrival, which a
 procedure of the sign-off tools finds when the constraints are read. The hand-off constraints name that
@@ -90,19 +92,19 @@ session.
      - retransmission set
    * - ``fmon_slice``
      - ``clk``
-     - ``u_delay_line.g_stage[5].u_register.q[208]`` (slice-route-8)
-     - ``u_egress.u_stage9.q[24]`` (slice-eco-2)
+     - ``u_delay_line.g_stage[5].u_register.q[208]``
+     - ``u_egress.u_stage9.q[24]``
    * - ``fmon_top``
      - ``clk``
-     - ``u_counters6.ring_q[0][56]`` (top-route-5)
-     - the same (ECO top)
+     - ``u_counters6.read_value[31]``
+     - the same
    * - ``fmon_top``
      - ``hclk``
-     - ``u_ahb_slave.timestamp_high_q[19]`` (top-route-5)
-     - the same (ECO top)
+     - ``u_snapshot_cdc.index_hold_q[3]``
+     - the same
 
 Read at SS in place of the project's constraints, the hand-off constraints gave the same setup and hold
-figures as the set's reports for both levels in both modes, in both sets.
+figures as the set's reports for both levels in both modes, in both sets (see What was run).
 
 .. list-table:: Revisions of each view
    :header-rows: 1
@@ -112,14 +114,14 @@ figures as the set's reports for both levels in both modes, in both sets.
      - base revision
      - retransmission revision
    * - slice GDS, views, netlist, SPEF
-     - slice-route-8
-     - slice-eco-2, the ECO on slice-route-8
+     - the slice of clean-3 (identical to slice-route-8)
+     - the ECO on that slice (identical to slice-eco-2)
    * - top GDS
-     - top-route-5, with the GDS of slice-route-8
-     - the ECO top, the layout of top-route-5 streamed again with the GDS of slice-eco-2
+     - the top of clean-3, with the base slice's GDS
+     - the ECO top, the layout of clean-3's top streamed again with the ECO slice's GDS
    * - top netlist, SPEF
-     - top-route-5
-     - top-route-5, copied into the ECO top's folder
+     - the top of clean-3
+     - the top of clean-3, copied into the ECO top's folder
    * - IR reports
      - sign-off runs fmon_slice and fmon_top
      - sign-off runs fmon_slice_eco and fmon_top_eco
@@ -127,8 +129,8 @@ figures as the set's reports for both levels in both modes, in both sets.
      - the same constraints, with each layout's reference registers
      - the same
 
-The table names the files that ``make handoff`` writes into each set. The retransmission set in
-build/handoff/retransmission was last written from top-route-4 and is stale (see What was run).
+The table names the files that ``make handoff`` writes into each set. Both sets of release 1.0 were
+written in release-1 (see What was run).
 
 Every file of a set belongs to its revision. The two sets must not be mixed, because the top's timing in
 each set is computed with that set's slice views. A missing file of the ECO's slice or top stops
@@ -146,16 +148,16 @@ the credit count unchanged and raises ``event_packet`` and ``event_behind``. The
 to use until the customer approves the change.
 
 The ECO changes the slice only, in the decision unit in cycle 7 of the pipeline, and may add or move at
-most 250 cells. Run slice-eco-2 added 4 cells and removed 4. The clock tree, the memory placement, the
-slice's outline and pins, and the top are frozen, so the slice's abstract is the same file in both sets and
-the top keeps its own cells and wires (sign-off run fmon_top_eco found no change against top-route-5). The
-slice's GDS, timing models, netlist and SPEF and the top's GDS are new for the retransmission revision and
-must be taken from its own set.
+most 250 cells. It adds 4 cells and removes 4 (slice-eco-2, rebuilt identically in clean-3). The clock
+tree, the memory placement, the slice's outline and pins, and the top are frozen, so the slice's abstract
+is the same file in both sets and the top keeps its own cells and wires (sign-off run fmon_top_eco found
+no change against clean-3's base top). The slice's GDS, timing models, netlist and SPEF and the top's GDS
+are new for the retransmission revision and must be taken from its own set.
 
 Pins
 ====
 
-.. list-table:: ``fmon_top`` pins (top-route-5, as in every route of the top)
+.. list-table:: ``fmon_top`` pins (as in every route of the top)
    :header-rows: 1
    :widths: 16 10 10 64
 
@@ -180,7 +182,7 @@ Pins
 
 The stream pins connect straight to the slice pins through one port buffer in the strips beside the stack,
 with no register at the top. Inside the top each slice has its own pins on the same sides (290 west and 583
-east on M4, 60 north on M5, ``clk`` at x = 76.860 um, slice-route-8).
+east on M4, 60 north on M5, ``clk`` at x = 76.860 um).
 
 Clocks
 ======
@@ -207,7 +209,7 @@ nets by 5% early and late and the memories by 10%. Both trees were built for SS.
 each slice pin early by the slice's own insertion delay, so that the slices' flops meet the top's
 registers. The insertion delays below are midway between the early and late arrivals.
 
-.. list-table:: Clock insertion delay of ``fmon_top`` (top-route-5 final report)
+.. list-table:: Clock insertion delay of ``fmon_top`` (clean-3 final report)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -215,23 +217,23 @@ registers. The insertion delays below are midway between the early and late arri
      - SS
      - FF
    * - the top's own ``clk`` registers
-     - 701.9 to 717.3 ps, mean 708.3 ps
-     - 460.5 to 473.7 ps, mean 467.1 ps
+     - 708.4 to 735.9 ps, mean 714.7 ps
+     - 450.7 to 472.0 ps, mean 466.0 ps
    * - the eight slice ``clk`` pins
-     - 465.7 to 492.5 ps
-     - 316.6 to 333.9 ps
+     - 475.4 to 486.8 ps
+     - 322.1 to 333.2 ps
    * - the slices' flops, from the mean of the top's registers
-     - -8.3 to +18.5 ps
-     - -11.5 to +5.8 ps
+     - -5.0 to +6.4 ps
+     - -4.8 to +6.3 ps
    * - the ``hclk`` registers
-     - 93.9 to 102.3 ps, mean 98.7 ps
-     - 52.4 to 59.0 ps, mean 56.4 ps
+     - 92.2 to 104.8 ps, mean 99.7 ps
+     - 51.6 to 60.4 ps, mean 57.2 ps
 
-At TT the mean arrival is 556.2 ps for ``clk`` and 71.5 ps for ``hclk`` (sign-off runs fmon_top and
-fmon_top_eco). The ECO top has the same tree, and the views of slice-eco-2 move the slices' flops by at
+At TT the mean arrival is 558.0 ps for ``clk`` and 72.4 ps for ``hclk`` (sign-off runs fmon_top and
+fmon_top_eco in release-1). The ECO top has the same tree, and the ECO slice's views move the slices' flops by at
 most 0.2 ps.
 
-.. list-table:: ``clk`` pin of ``fmon_slice`` (Liberty views of slice-route-8)
+.. list-table:: ``clk`` pin of ``fmon_slice`` (Liberty views of the base slice)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -253,7 +255,7 @@ most 0.2 ps.
      - 120.9 to 163.4 ps
 
 The clock tree entries are the views' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The views
-of slice-eco-2 differ from these by less than 0.01 fF and 0.2 ps. The slice's port registers lie within
+of the ECO slice differ from these by less than 0.01 fF and 0.2 ps. The slice's port registers lie within
 30.6 ps of the slice's mean arrival of 285.6 ps at SS, and within 19.3 ps of 161.8 ps at FF (sign-off run
 fmon_slice). In run fmon_slice_eco they lie within 30.7 ps of 285.8 ps and within 19.4 ps of 161.9 ps.
 
@@ -291,8 +293,8 @@ Port budgets
 
 The budgets count from the mean clock arrival at the top's registers, not from the edge at the ``clk`` or
 ``hclk`` pin. A chip register that launches into the block or captures from it should therefore be clocked
-at about the block's mean insertion delay (708.3 ps at SS and 467.1 ps at FF for ``clk``, top-route-5, in
-both revisions), or the difference comes out of the budget. Every input is driven by ``BUFx2_ASAP7_75t_R``
+at about the block's mean insertion delay (714.7 ps at SS and 466.0 ps at FF for ``clk``, in both
+revisions), or the difference comes out of the budget. Every input is driven by ``BUFx2_ASAP7_75t_R``
 and every output is loaded with 5 fF in the constraints, and every minimum delay is 0.
 
 .. list-table:: Port budgets of ``fmon_top``
@@ -325,34 +327,34 @@ and every output is loaded with 5 fF in the constraints, and every minimum delay
      - asynchronous
 
 The top's ``func`` constraints hold ``scan_enable`` at 0, and in ``shift`` mode every port has 30% of the
-10 ns period. Sign-off reports the worst output path of the block in each mode and corner. The worst input
-paths were found in sessions that read a set's database, SPEF and slice views with the project's
-constraints.
+10 ns period. ``make port-paths`` reports the worst input and output paths of the top in ``func`` at SS
+and FF for each revision, from the databases and slice views of the hand-off sets with the project's
+constraints (build/handoff/port_paths). Its output paths are those that sign-off reports.
 
 .. list-table:: Worst port paths of ``fmon_top`` in ``func``
    :header-rows: 1
    :widths: 18 17 19 46
 
    * - check
-     - base (top-route-5)
-     - retransmission (ECO top)
+     - base
+     - retransmission
      - path
    * - input setup, SS
-     - +126.7 ps
-     - +126.7 ps
-     - ``ingress7_tvalid`` to the pin of ``u_slice7``
+     - +126.9 ps
+     - +127.0 ps
+     - ``ingress4_tvalid`` to the pin of ``u_slice4``
    * - output setup, SS
-     - +301.0 ps
-     - +300.7 ps
-     - ``client1_tkeep[31]`` from the pin of ``u_slice1`` (sign-off runs fmon_top and fmon_top_eco)
+     - +314.2 ps
+     - +314.0 ps
+     - ``client3_tkeep[31]`` from the pin of ``u_slice3``
    * - input hold, FF
-     - +10.9 ps
-     - +10.9 ps
-     - ``haddr[7]`` to ``u_ahb_slave.address_q[7]``
+     - +9.8 ps
+     - +9.8 ps
+     - ``haddr[8]`` to ``u_ahb_slave.address_q[8]``
    * - output hold, FF
-     - +42.0 ps
-     - +42.0 ps
-     - ``scan_out[9]`` from ``u_counters5.ring_q[0][194]`` (sign-off runs fmon_top and fmon_top_eco)
+     - +42.8 ps
+     - +42.8 ps
+     - ``scan_out[9]`` from ``u_counters5.ring_q[0][194]``
 
 No port path fails in either mode at any corner in either set.
 
@@ -361,14 +363,14 @@ Supplies
 
 The supply pins of the top are its M7 straps, which run the full height of the die. ``VDD`` has 17
 straps 0.544 um wide at x = 2.699 + 10.4 n um (n = 0 to 16), and ``VSS`` has 17 at x = 2.027 + 10.4 n um
-(top-route-5). The pin list also holds the ends of the M1 and M2 rails on the west and east edges, which
+(as in every route of the top). The pin list also holds the ends of the M1 and M2 rails on the west and east edges, which
 the sign-off IR analysis does not take as sources. The M7 straps join the slices' M6 straps (14 for
-``VDD`` and 15 for ``VSS``, 0.288 um wide at a pitch of 5.4 um, slice-route-8). The supply is 0.7 V.
+``VDD`` and 15 for ``VSS``, 0.288 um wide at a pitch of 5.4 um). The supply is 0.7 V.
 
 The static IR drop is limited to 3% of the supply per rail for the whole block, shared as 1.0% in the slice
 and 2.0% at the top, because the drops add. What is left for the chip's grid up to the top's straps is the
 3% less both levels' drops. The figures below are the sign-off runs' worst drops, at the workload's power
-of 653.2 mW for the top (fmon_top) with the 79.48 mW of each slice (fmon_slice), at TT. The runs of the
+of 653.05 mW for the top (fmon_top) with the 79.48 mW of each slice (fmon_slice), at TT. The runs of the
 retransmission revision (fmon_slice_eco and fmon_top_eco) gave the same power and the same drops.
 
 .. list-table:: Static IR drop and the drop left for the chip
@@ -401,7 +403,7 @@ The way memories have a typical Liberty view only, which the constraints derate 
 These figures rest on it and are estimates:
 
 - every path that starts or ends at a memory, among them the cycle-6 loop (+156.4 ps into the flow-table
-  registers at SS in the final report of slice-route-8 and +156.8 ps in slice-eco-2, against its reserve of
+  registers at SS in the base slice's final report and +156.8 ps in the ECO slice's, against its reserve of
   100 ps) and the memories' input hold at FF
 - the slice's power and, through it, the IR drop of both levels, since the memories draw only what their
   view and the sign-off configuration state (all four sign-off runs)
@@ -409,28 +411,15 @@ These figures rest on it and are estimates:
 What was run
 ============
 
-The base set was written again on 27 December 2026 at 00:37 by ``make -j3 handoff-base`` with
-``HANDOFF_TOP_SIGNOFF=build/signoff/dev_fmon_top``, the folder of run fmon_top on top-route-5, two threads
-a session, after that run had ended. Only the top's files, reports and the IR reports were written anew;
-the slice's files are those of slice-route-8, as before. The set holds 36 files. Its timing sessions gave
-the top's sign-off figures to within 0.1 ps (setup +125.4 ps at SS, hold +3.6 ps at FF and +20.7 ps at SS
-in ``func``, +2.8 ps at TT in ``shift``).
+Both sets were written by ``make handoff`` within ``make release`` at commit 0965f7d (run release-1, 27
+December 2026, 16:57 to 17:09 UTC), after that make's own sign-off runs and on the databases of the clean
+build clean-3. Each set holds 36 files. Their timing reports give each level's sign-off figures to within
+0.1 ps (the top: setup +126.6 ps at SS, hold +3.9 ps at FF in ``func`` and +0.9 ps at FF in ``shift``, in
+both sets), and their IR reports come from the sign-off runs fmon_slice, fmon_top, fmon_slice_eco and
+fmon_top_eco of the same make.
 
-The retransmission set was not written again, and still holds the top of top-route-4 from the first
-hand-off. ``make handoff-retransmission`` began the ECO again from its source copy, because the ECO's
-settings file now records its thread count, and it was stopped within a minute (*fmon_slice ECO runs*,
-Retransmission top on top-route-5). The figures of the retransmission revision above come from its
-sign-off run fmon_top_eco on top-route-5 and from sessions beside it.
-
-The clean build clean-2 (*Clean builds (make signoff)*, Attempt 2) built the top again, placed without
-``optimize_mirroring``, and its own run fmon_top passes sign-off (SIGNOFF PASS, setup +126.6 ps at SS,
-hold +0.9 ps at FF in ``shift`` and +3.9 ps in ``func``, output hold +42.8 ps, IR drop 0.80% and 0.75%,
-653.05 mW). Its outline, pins and supply pins are those of the floorplan that every route of the top
-shares; its clock insertion differs slightly (``clk`` mean 714.7 ps at SS and 466.0 ps at FF at the north
-region's registers, against 708.3 and 467.1 ps in top-route-5). Neither hand-off set was written from it,
-and the figures of this document that name top-route-5 are that route's.
-
-The worst input paths under Port budgets come from sessions run beside the hand-off (one corner each, the
-set's netlist, SPEF and slice views with the project's constraints), not from ``make handoff``. Flat
-timing of the retransmission revision ran as flat-eco-1 and passes. The sets were not read by the chip's
-own tools.
+Beside the release runs, each set's constraints were read at SS in place of the project's, for both levels
+in both modes, in eight sessions of ``scripts/handoff_timing.tcl`` (with the sign-off procedures loaded
+only for the report's heading). Each gave the same setup and hold figures as the set's own report. The
+worst port paths above come from ``make port-paths`` on the same databases and views, run at a later
+commit that changed nothing of the sets. The sets were not read by the chip's own tools.

@@ -620,3 +620,30 @@ retransmission revision: slice-eco-2 and the top of top-route-5 copied around it
 at every corner: setup +100.0 ps at SS, hold +3.6 ps at FF, +11.7 ps at TT and +12.5 ps at SS in func, and
 +3.6, +5.0 and +11.2 ps in shift. Every slice's port registers lie within 27.3 ps of the mean of all
 registers at SS (slice 1), inside the window of 55.6 ps.
+
+Release 1.0 (run release-1, on 27 December 2026 at 15:46 and 16:57) ran both checks on the databases of
+the clean build clean-3, whose top was placed and routed again after top-route-5. Both pass in both modes
+at every corner.
+
+.. list-table:: release-1, flat hierarchy (ps)
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - check
+     - base (``make check-flat``)
+     - retransmission (``make check-flat-eco``)
+   * - setup in func at SS, TT, FF
+     - +101.1, +244.6, +318.1
+     - +98.0, +244.2, +317.4
+   * - hold in func at SS, TT, FF
+     - +14.5, +8.4, +3.9
+     - +14.5, +8.4, +3.9
+   * - hold in shift at SS, TT, FF
+     - +14.5, +8.4, +2.5
+     - +13.4, +8.4, +2.2
+   * - farthest slice's port registers from the mean at SS
+     - 20.4 (slice 4)
+     - 20.4 (slice 4)
+
+The worst setup path at SS runs from ``ingress4_tvalid`` into slice 4 in both. The base check's fault run
+ran in the same make and each of its cases failed as it must.

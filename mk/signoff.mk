@@ -88,6 +88,8 @@ signoff-phase-top-eco: signoff-phase-top signoff-phase-slice-runs
 	$(call signoff_level,fmon_top_eco,$(SIGNOFF_SIDE_JOBS))
 	@rm -f $(SIGNOFF_OUT)/eco_checks.failed
 	$(MAKE) -j1 check-flat-eco || echo check-flat-eco >> $(SIGNOFF_OUT)/eco_checks.failed
+	$(MAKE) -j1 slice-eco-prove || echo slice-eco-prove >> $(SIGNOFF_OUT)/eco_checks.failed
+	$(MAKE) -j1 slice-eco-prove-fault || echo slice-eco-prove-fault >> $(SIGNOFF_OUT)/eco_checks.failed
 	@touch $(SIGNOFF_OUT)/eco_checks.done
 
 signoff-phase-checks: signoff-phase-top
@@ -106,7 +108,7 @@ signoff-verdicts:
 	else echo "make signoff: own checks: all passed"; fi; \
 	if [ -f $(SIGNOFF_OUT)/eco_checks.failed ]; then echo "make signoff: retransmission checks failed: $$(cat $(SIGNOFF_OUT)/eco_checks.failed)"; failed="$$failed eco-checks"; \
 	elif [ ! -f $(SIGNOFF_OUT)/eco_checks.done ]; then echo "make signoff: retransmission checks did not run"; failed="$$failed eco-checks"; \
-	else echo "make signoff: retransmission checks (flat timing): all passed"; fi; \
+	else echo "make signoff: retransmission checks (flat timing, proof of the hash registers): all passed"; fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "make signoff: every level SIGNOFF PASS and every own check passed"
 

@@ -273,3 +273,8 @@ that make would build; ``make release SIGNOFF_FLAGS=--record`` in it finds every
 runs the four sign-off runs, the own scripts, both hand-off sets and the release runs on clean-3's build,
 about three hours. ``make handoff-base`` was run on clean-2's identical build (27 December 2026, 09:40 to
 09:47 UTC) and wrote its 36 files and manifest.
+
+That make was run next, in clean-3's clone from 15:31 UTC the same day, and is release 1.0 (run release-1,
+*Release 1.0 (make release)*). It found every stage current, ran no flow stage again, and took 2 h 56 min in
+all. In it the retransmission top's run gave SIGNOFF OPEN (29 passed, levels open for the ECO slice's tool
+row) and ``make check-flat-eco`` passed, so clean-3's databases now have every verdict of make signoff.

@@ -281,3 +281,25 @@ elaboration) and was stopped within a minute. It had rewritten the source copy, 
 inputs records of those two stages, the base's elaboration and their two logs, and touched none of the
 ECO's databases, netlists, views or GDS. The set in
 build/handoff/retransmission therefore still holds the top of top-route-4.
+
+Both revisions in release-1
+---------------------------
+
+``make release`` on clean-3's databases (run release-1, *Release 1.0 (make release)*) ran the ECO slice's
+and the retransmission top's sign-off runs again and wrote this revision's hand-off set. The ECO slice
+was identical to slice-eco-2's, and the retransmission top was clean-3's base top around it:
+
+::
+
+   SIGNOFF OPEN fmon_slice_eco (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN fmon_top_eco (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+The top's frozen check found no change against clean-3's base top (22 of 22), and its figures are that
+top's: setup +126.6 ps at SS, hold +3.9 ps at FF in func and +0.9 ps in shift, 653.05 mW. Flat timing of
+the revision passes (setup +98.0 ps at SS, hold +3.9 ps at FF and +14.5 ps at SS in func, +2.2 ps at FF
+in shift). The set in build/handoff/retransmission now holds clean-3's top around the ECO slice. The
+equivalence check's ``patience`` setting was tried beside it, from a temporary configuration that
+included signoff/fmon_slice_eco.toml and added ``patience = 10`` (``signoff run --only equiv``, in a folder
+of its own, on the development build's ECO slice, whose final netlist is identical and whose resynthesized netlist
+differs only in its source-path attributes; the configuration was not committed). The sweep ran with the same
+conflict limit of 50,000 and left the same 30 registers undecided.

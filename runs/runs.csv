@@ -24,3 +24,4 @@ top-route-5,2026-12-26,af8fd87,fmon_top,GDS and full sign-off run (PASS),125.4,0
 clean-1,2026-12-26,af8fd87,both,stopped in the top's first detailed route,,,,,,,make signoff from a clean clone; slice and its sign-off identical to slice-route-8 (SIGNOFF PASS); top identical through global placement then detailed placement mirrored 11660 cells against 11659
 clean-2,2026-12-27,2d2a0da (65ea61e and c92ac52 taken in),both,make signoff to its end: fmon_slice and fmon_top SIGNOFF PASS,126.6,0.0,0.9,0,0,4947.3,clean clone; slice identical to slice-route-8; top without optimize_mirroring (placement and tree identical in four runs); 6190 hold buffers; clock distribution -4.8 to +6.3 ps FF and -5.0 to +6.4 ps SS; flat check PASS (hold +3.9 ps FF); flat fault run failed in its late-clock case (x20 too weak; now x40)
 clean-3,2026-12-27,0965f7d,both,make signoff: fmon_slice and fmon_top SIGNOFF PASS; retransmission top stopped in its run,126.6,0.0,0.9,0,0,4947.3,clean clone with nothing taken in; every database of both levels identical to clean-2's (whole top flow repeats); own scripts all pass; base part ended after 5 h 40 min; release_fmon_slice PASS and release_fmon_slice_eco FAIL (equiv tool row) by hand
+release-1,2026-12-27,0965f7d,both,make release on clean-3's databases: fmon_slice and fmon_top SIGNOFF PASS and release PASS; fmon_slice_eco and fmon_top_eco SIGNOFF OPEN and release FAIL (equiv tool row),126.6,0.0,0.9,0,0,4947.3,release 1.0; no flow stage ran again; every own script and check-flat-eco passed (retransmission flat setup +98.0 ps SS and hold +3.9 ps FF); both hand-off sets written (36 files each); 2 h 56 min

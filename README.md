@@ -16,17 +16,20 @@ clean-2 (identical in clean-3), eight slices stacked under the north region, is 
 
 ## Targets and results
 
-Both levels pass the whole of `signoff` in a `make signoff` from a clean checkout with nothing taken in
-while it ran (clean-3, started at commit 0965f7d on 27 December 2026; runs/clean_build.rst, Attempt 3): the
-slice (run fmon_slice: SIGNOFF PASS, 28 passed) and the top (run fmon_top: SIGNOFF PASS, 29 passed), and
-every own script passed in the same make. Every database of both levels came out identical to those of the
-earlier clean build clean-2 (and the slice's to slice-route-8's), so the figures below, first measured on
-clean-2, are clean-3's as well; a row names another run where it has one. The release bars: the slice
-passes them on clean-3 (run release_fmon_slice, 29 passed); the top passed them on top-route-5
-(release_fmon_top) and has not been run against them on clean-3 (see Status). The RTL is frozen at commit 7c4c45a, with one change to the flow
-table's assertions since (see *RTL freeze* in the specification). The retransmission revision's slice
-(slice-eco-2, rebuilt identically in clean-2 and clean-3) gives SIGNOFF OPEN, with only the equivalence of
-30 flow-hash registers open as a fault of the command, which the flow's own BDD proof stands in for.
+This is release 1.0, made by `make release` at commit 0965f7d (run release-1, 27 December 2026;
+runs/release.rst) on the databases of the clean build clean-3, which `make signoff` had built from a
+fresh clone with nothing taken in (runs/clean_build.rst, Attempt 3). The base revision is signed off:
+the slice (run fmon_slice: SIGNOFF PASS, 28 passed) and the top (run fmon_top: SIGNOFF PASS, 29 passed)
+pass `signoff` and its release bars (release_fmon_slice and release_fmon_top: SIGNOFF PASS), and every
+own script passed in the same make. The retransmission revision is not signed off: its slice and its top
+give SIGNOFF OPEN, with only the equivalence of 30 flow-hash registers of the ECO slice open as a fault of
+the command (the flow's own BDD proof stands in for it), and so fail the release bars by rule. Every
+database of both levels is identical to those of the earlier clean build clean-2 (and the slice's to
+slice-route-8's), so figures first measured there are clean-3's as well; a row names another run where it
+has one. The RTL is frozen at commit 7c4c45a, with one change to the flow table's assertions since (see
+*RTL freeze* in the specification). The commits after 0965f7d change records and documents, runs/signoff.csv
+(as release-1's `--record` renewed it), signoff/pending (one row of the project's own, under a key that
+`signoff` does not judge) and `make port-paths`, and no input of a flow stage.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -68,18 +71,23 @@ size (frozen), both self-checking benches, mutants and coverage in CI, constrain
 levels routed to GDS and signed off in a `make signoff` from a clean checkout with nothing taken in
 (clean-3), flat timing of the hierarchy, the project's own scripts (four-state reset, scan shift, cell mix
 and utilization, floorplan, flat timing and clock insertion at port registers, each with its fault run),
-and a flow that repeats: clean-3 wrote every database of both levels identical to clean-2's (design
-review C9).
+a flow that repeats (clean-3 wrote every database of both levels identical to clean-2's, design review
+C9), the retransmission ECO with its patch, tests and sign-off configurations, the hand-off sets of both
+revisions (`make handoff`, written in release-1, 36 files each) with the integration notes
+(doc/integration.rst), and release 1.0 of the base revision (release-1: both levels pass the release
+bars).
 
 Open:
 
-- make signoff in clean-3 (runs/clean_build.rst, Attempt 3) did not reach its closing verdict lines: its
-  retransmission phase was still running when this work landed (about 15:20 UTC), the top's run with
-  the ECO slice (fmon_top_eco) in its checks and the retransmission revision's flat timing
-  (`make check-flat-eco`) not yet started, and both were stopped with the landing. Everything else in it
-  had ended: fmon_slice and fmon_top SIGNOFF PASS, every own script passed, fmon_slice_eco SIGNOFF OPEN.
-  The whole make takes about seven hours (slice 58 min, top 4 h 7 min, the top's run 35 min, the
-  retransmission top's run about 90 min at 4 jobs beside it, then its flat timing).
+- The retransmission revision is not signed off. Its slice is SIGNOFF OPEN in release-1 (run
+  fmon_slice_eco, 28 passed; the ECO is identical to slice-eco-2's): the equivalence of 30 flow-hash
+  registers is open with a pending row whose reason starts with `tool:`, and `make slice-eco-prove` proves
+  them by BDD in its place. The command's SAT sweep leaves them undecided in every run so far, the last
+  with signoff 1.6d; its `patience` setting leaves the sweep's conflict limit as it was. Its top is SIGNOFF
+  OPEN (run fmon_top_eco, 29 passed), for that item carried up by the levels check, and its flat timing
+  passes. Both levels fail the release bars by rule, since nothing may be open in a release run
+  (release_fmon_slice_eco and release_fmon_top_eco: SIGNOFF FAIL, failed: equiv and levels). These are
+  the only items that fail, so `make release` ends with a failure.
 - The top's clock distribution misses the specification's own bound of 5 ps at FF: in clean-2 and clean-3
   (identical) the slices lie from -4.8 to +6.3 ps at FF (slice 4 over by 1.3 ps) and from -5.0 to +6.4 ps
   at SS (within 10 ps) of the north region's flops; top-route-5 had -11.6 to +5.7 and -8.1 to +18.7 ps.
@@ -87,22 +95,13 @@ Open:
   -11.2 ps at FF), chains set again on the extracted routes (route 4: -11.6 to +5.4 ps) and a tree
   symmetric along the stack (built through global route, its detailed route unfinished, not in the flow).
   The bound was set for hold at the ports, which the hold repair with the slice derates now meets in flat
-  timing.
-- The retransmission revision: its slice is SIGNOFF OPEN (run fmon_slice_eco in clean-3, whose ECO came
-  out identical to clean-2's and slice-eco-2's: 28 passed, the equivalence of 30 flow-hash registers open
-  with a pending row whose reason starts with `tool:`, `make slice-eco-prove` in its place; tried again in
-  clean-3 with signoff 1.6d, still undecided). Its release run fails by rule on that item, since nothing
-  may be open in a release run (release_fmon_slice_eco in clean-3: SIGNOFF FAIL, 29 passed, failed:
-  equiv). The top around it has no verdict on the clean builds (stopped in clean-2 and in clean-3 with the
-  landing); on top-route-5 the same run was SIGNOFF OPEN with 29 passed, for the slice's tool row carried
-  up by the levels check, and its flat timing passed (flat-eco-1).
-- Release 1.0 is not made: a whole `make release` (make signoff, the hand-off sets, four release runs)
-  takes longer than one working session can run. Of its parts, on clean-3's databases: release_fmon_slice
-  passed (29 passed), release_fmon_slice_eco failed by rule as above, and `make handoff-base` ran to its
-  end on clean-2's identical build in 7 minutes (36 files and their manifest). The top's release runs
-  have not been run on a clean build (release_fmon_top passed on top-route-5 with 30 passed). The
-  hand-off command is `make handoff`; the committed integration notes give clean-2's top figures, which
-  are clean-3's (doc/integration.rst, What was run).
+  timing. The miss stands in signoff/pending as the project's own row `clock-distribution`.
+- Release-1 reused clean-3's databases, built from an empty `build/` by clean-3's own make, and ran every
+  sign-off run, own script, hand-off and release run again on them. A single `make release` from empty
+  (about 8 hours) has not been run to its end.
+
+The hand-off command is `make handoff` (both sets; `make handoff-base` and `make handoff-retransmission`
+write one each).
 
 `make signoff` rebuilds both revisions of both levels and runs all of it; it fails until every level says
 SIGNOFF PASS and every own script passes, so it fails on the retransmission revision's open item.
@@ -120,13 +119,14 @@ with Z3, KLayout, Python 3, and for `make model` rumur (Debian package).
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks, which CI runs through `.ci/run`: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through detailed placement with the flow's checks, `signoff run --early` on the placed slice and the synthesized top, and the floorplan and flow checks with their damaged inputs |
-| `make signoff` | both revisions of both levels rebuilt to GDS (the base slice, then side by side the top, the retransmission ECO on the slice and the frozen top with it), `signoff run` on each of the four configurations, the project's own scripts on the base databases and flat timing of the retransmission revision; the verdicts are printed at the end (outside CI; about seven hours at 8 threads: in the clean build clean-3 the base levels and the own scripts had ended 5 h 40 min after the start, and the retransmission top was still in sign-off). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
-| `make release` | `make signoff`, then `make handoff`, then `signoff run --release` on each configuration, with every verdict printed |
+| `make signoff` | both revisions of both levels rebuilt to GDS (the base slice, then side by side the top, the retransmission ECO on the slice and the frozen top with it), `signoff run` on each of the four configurations, the project's own scripts on the base databases, and flat timing of the retransmission revision with the BDD proof of the ECO slice's hash registers (`make slice-eco-prove` and its fault run); the verdicts are printed at the end (outside CI; about seven hours at 8 threads from empty: in the clean build clean-3 the base levels and the own scripts had ended 5 h 40 min after the start; on current databases, as in release-1, 1 h 26 min). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make release` | `make signoff`, then `make handoff`, then `signoff run --release` on each configuration, with every verdict printed (release-1: 15:31 to 18:27 UTC on clean-3's current databases) |
 | `make model` | the Murphi models (outside CI) |
 | `make formal` | the proof of the counter snapshot |
 | `make slice-final`, `make top-final` | the flow of each level to GDS (`slice-place`, `top-place` stop at detailed placement) |
 | `make check-flat` | flat timing of both levels' final netlists and parasitics, and clock insertion at port registers (`make check-flat-eco`: the same for the retransmission revision) |
 | `make handoff` | the views and reports for the chip team, one set a revision in build/handoff/base and build/handoff/retransmission, each with a manifest |
+| `make port-paths` | the top's worst input and output paths in func at SS and FF for each revision, from the hand-off sets' databases and views (build/handoff/port_paths) |
 
 Build output goes to `build/`. Runs are recorded in runs/ (runs.csv and one record per run that decided
 something).
