@@ -127,7 +127,7 @@ top-global-place: $(TOP_FLOW)/3_1_global_place.odb
 top-place: $(TOP_FLOW)/3_2_detail_place.odb
 
 # clock trees of both clocks, with setup and hold repair in func mode and hold repair in shift mode
-.PHONY: top-cts top-global-route top-route top-clock-fix top-hold-fix top-final
+.PHONY: top-cts top-global-route top-clock-alone top-route top-hold-fix top-final
 $(TOP_FLOW)/4_cts.inputs: $(TOP_FLOW)/3_2_detail_place.odb flow/fmon_top/cts.tcl flow/fmon_top/clock_report.tcl \
     flow/fmon_top/clock_balance.tcl flow/fmon_top/shift_hold.tcl $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
 	$(top_inputs_hash)
@@ -139,7 +139,7 @@ $(TOP_FLOW)/4_cts.odb: $(TOP_FLOW)/4_cts.inputs
 top-cts: $(TOP_FLOW)/4_cts.odb
 
 # routing; global routing stops on overflow and detailed routing on any violation
-$(TOP_FLOW)/5_1_global_route.inputs: $(TOP_FLOW)/4_cts.odb flow/fmon_top/global_route.tcl flow/fmon_top/clock_report.tcl \
+$(TOP_FLOW)/5_1_global_route.inputs: $(TOP_FLOW)/4_cts.odb flow/fmon_top/global_route.tcl flow/fmon_top/route_layers.tcl flow/fmon_top/clock_guides.tcl flow/fmon_top/clock_report.tcl \
     flow/fmon_top/clock_balance.tcl $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
 	$(top_inputs_hash)
 
@@ -153,35 +153,34 @@ $(TOP_FLOW)/5_2_detail_route.odb: $(TOP_FLOW)/5_2_detail_route.inputs
 	$(call top_session,flow/fmon_top/detail_route.tcl,5_2_detail_route)
 
 top-global-route: $(TOP_FLOW)/5_1_global_route.odb
-top-route: $(TOP_FLOW)/5_2_detail_route.odb
 
-# The delay chains set again on the extracted routes against the north region's flops, in two rounds:
-# only the chains' new cells are placed and only their nets routed again.
-$(TOP_FLOW)/5_3_clock_fix.inputs: $(TOP_FLOW)/5_2_detail_route.odb flow/fmon_top/clock_fix.tcl flow/fmon_top/extract.tcl \
-    flow/fmon_top/clock_balance.tcl flow/fmon_top/chain_fix.tcl flow/fmon_top/clock_report.tcl $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
+# the clock nets routed alone with the global route's guides and extracted, to judge the tree before
+# any signal net is routed beside it
+$(TOP_FLOW)/5_1_clock_alone.inputs: $(TOP_FLOW)/5_1_global_route.odb flow/fmon_top/clock_alone.tcl flow/fmon_top/clock_alone_report.tcl \
+    flow/fmon_top/extract.tcl flow/fmon_top/clock_report.tcl flow/fmon_top/clock_balance.tcl $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
 	$(top_inputs_hash)
 
-$(TOP_FLOW)/5_3_clock_fix.odb: $(TOP_FLOW)/5_3_clock_fix.inputs
-	$(call top_session,flow/fmon_top/extract.tcl,5_3_extract,EXTRACT_STAGE=5_2_detail_route)
-	$(call top_session,flow/fmon_top/clock_fix.tcl,5_3_clock_fix_1,CLOCK_FIX_IN=5_2_detail_route CLOCK_FIX_OUT=5_3_clock_fix_1)
-	$(call top_session,flow/fmon_top/extract.tcl,5_3_extract_1,EXTRACT_STAGE=5_3_clock_fix_1)
-	$(call top_session,flow/fmon_top/clock_fix.tcl,5_3_clock_fix,CLOCK_FIX_IN=5_3_clock_fix_1 CLOCK_FIX_OUT=5_3_clock_fix)
+$(TOP_FLOW)/5_1_clock_alone.odb: $(TOP_FLOW)/5_1_clock_alone.inputs
+	$(call top_session,flow/fmon_top/clock_alone.tcl,5_1_clock_alone)
+	$(call top_session,flow/fmon_top/extract.tcl,5_1_clock_alone_extract,EXTRACT_STAGE=5_1_clock_alone)
+	$(call top_session,flow/fmon_top/clock_alone_report.tcl,5_1_clock_alone_report)
 
-top-clock-fix: $(TOP_FLOW)/5_3_clock_fix.odb
+top-clock-alone: $(TOP_FLOW)/5_1_clock_alone.odb
+top-route: $(TOP_FLOW)/5_2_detail_route.odb
 
 # hold repaired on the extracted routes: only the new buffers are placed and only their nets routed
-$(TOP_FLOW)/5_4_hold_fix.inputs: $(TOP_FLOW)/5_3_clock_fix.odb flow/fmon_top/hold_fix.tcl flow/fmon_top/extract.tcl flow/fmon_top/clock_report.tcl \
+$(TOP_FLOW)/5_4_hold_fix.inputs: $(TOP_FLOW)/5_2_detail_route.odb flow/fmon_top/hold_fix.tcl flow/fmon_top/route_layers.tcl flow/fmon_top/extract.tcl flow/fmon_top/clock_report.tcl \
     flow/fmon_top/clock_balance.tcl flow/fmon_top/chain_fix.tcl flow/fmon_top/slice_derate.tcl $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
 	$(top_inputs_hash)
 
 $(TOP_FLOW)/5_4_hold_fix.odb: $(TOP_FLOW)/5_4_hold_fix.inputs
-	$(call top_session,flow/fmon_top/extract.tcl,5_4_extract,EXTRACT_STAGE=5_3_clock_fix)
+	$(call top_session,flow/fmon_top/extract.tcl,5_4_extract,EXTRACT_STAGE=5_2_detail_route)
 	$(call top_session,flow/fmon_top/hold_fix.tcl,5_4_hold_fix)
 
 top-hold-fix: $(TOP_FLOW)/5_4_hold_fix.odb
 
 # slew repaired on the extracted routes of the hold fix, in the same way
-$(TOP_FLOW)/5_5_slew_fix.inputs: $(TOP_FLOW)/5_4_hold_fix.odb flow/fmon_top/slew_fix.tcl flow/fmon_top/extract.tcl flow/fmon_top/clock_report.tcl \
+$(TOP_FLOW)/5_5_slew_fix.inputs: $(TOP_FLOW)/5_4_hold_fix.odb flow/fmon_top/slew_fix.tcl flow/fmon_top/route_layers.tcl flow/fmon_top/extract.tcl flow/fmon_top/clock_report.tcl \
     $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
 	$(top_inputs_hash)
 

@@ -1,13 +1,13 @@
 # delay chains of the clk branches
-# Each branch of clk (the north region, each link, each slice's pin) has a chain of delay buffers
-# between its trunk tap and its head buffer. balance_clocks sets every chain so that the north flops,
-# the link flops and the flops inside each slice meet at the fast and at the slow corner. A slice's
-# flops are its pin's arrival plus the clock tree path of its view.
+# The slices' pins are balanced by the tree's symmetry. The north region's tree and each link's tree
+# have a delay chain between their tap and their head buffer, which stands in for the slice's own
+# tree: balance_chains sets the north region's chain against the mean of the slices' flops and each
+# link's chain against its own slice's flops, at the fast and at the slow corner. A slice's flops
+# are its pin's arrival plus the clock tree path of its view.
 #
-# The trunk's delay is mostly wire and grows by 1.4 from the fast corner to the slow one, a chain of
-# small buffers by 1.8. So a chain has hops, buffers like the trunk's each driving a wire of about a
-# slice pitch across its region, ahead of small buffers, and the two counts are solved from both
-# corners' shortfalls.
+# A hop, a large buffer driving a wire of about half the die's width, grows by about 1.4 from the
+# fast corner to the slow one, a small buffer by about 1.8. So a chain has hops ahead of small
+# buffers, and the two counts are set from both corners' shortfalls.
 set hop_cell BUFx16f_ASAP7_75t_L
 set delay_cell BUFx2_ASAP7_75t_L
 set hop_span 86.4
@@ -64,6 +64,9 @@ proc set_chain {head hops delays} {
   } else {
     set tap [[$head_inst findITerm A] getNet]
   }
+  # the tap may be a net of the distribution, which is kept from the resizer
+  set held [$tap isDoNotTouch]
+  $tap setDoNotTouch 0
   [$head_inst findITerm A] disconnect
   foreach element [lrange $elements $first end] {
     set output [[$element findITerm Y] getNet]
@@ -95,6 +98,7 @@ proc set_chain {head hops delays} {
     $element setPlacementStatus PLACED
   }
   [$head_inst findITerm A] connect $net
+  $tap setDoNotTouch $held
 }
 
 proc pin_arrival {name corner} {
@@ -125,7 +129,20 @@ proc branch_arrivals {corner} {
       dict set arrivals $branch [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     }
   }
+  set slices {}
+  for {set k 0} {$k < 8} {incr k} {
+    lappend slices [dict get $arrivals clk_slice_$k]
+  }
+  dict set arrivals slices [expr {[tcl::mathop::+ {*}$slices] / 8.0}]
   return $arrivals
+}
+
+# the flops that a branch's chain is set against
+proc chain_target {branch} {
+  if {[regexp {^clk_link_([0-7])$} $branch -> k]} {
+    return clk_slice_$k
+  }
+  return slices
 }
 
 # delays of the chain's hops and of its small buffers, in ps
@@ -146,47 +163,62 @@ proc chain_delays {head corner} {
   return [list [expr {$middle - $start}] [expr {$end - $middle}]]
 }
 
-# The slices sit slice_offset ps from the others, which trades hold between the ingress and the
-# egress ports.
-proc balance_clocks {rounds prepare settle} {
-  global branches slice_offset
+proc balance_chains {rounds prepare settle} {
+  global branches
   set defaults {fast {33.0 10.0} slow {46.0 18.0}}
+  set chained [lsearch -all -inline -not $branches clk_slice_*]
   for {set round 0} {$round < $rounds} {incr round} {
     foreach corner {fast slow} {
       set arrivals [branch_arrivals $corner]
-      dict set target $corner -1e9
-      foreach branch $branches {
+      foreach branch $chained {
         lassign [chain_counts $branch] hops delays
         lassign [chain_delays $branch $corner] hop_delay small_delay
-        set offset [expr {[string match clk_slice_* $branch] ? $slice_offset : 0.0}]
         set base [expr {[dict get $arrivals $branch] - $hop_delay - $small_delay}]
-        dict set bases $branch $corner $base
+        dict set need $branch $corner [expr {[dict get $arrivals [chain_target $branch]] - $base}]
         lassign [dict get $defaults $corner] hop_step small_step
         dict set steps $branch $corner [list [expr {$hops ? $hop_delay / $hops : $hop_step}] \
           [expr {$delays ? $small_delay / $delays : $small_step}]]
-        dict set target $corner [expr {max([dict get $target $corner], $base - $offset)}]
       }
     }
     set counts {}
-    foreach branch $branches {
-      set offset [expr {[string match clk_slice_* $branch] ? $slice_offset : 0.0}]
-      set fast_need [expr {[dict get $target fast] + $offset - [dict get $bases $branch fast]}]
-      set slow_need [expr {[dict get $target slow] + $offset - [dict get $bases $branch slow]}]
+    foreach branch $chained {
+      set fast_need [dict get $need $branch fast]
+      set slow_need [dict get $need $branch slow]
       lassign [dict get $steps $branch fast] hop_fast small_fast
       lassign [dict get $steps $branch slow] hop_slow small_slow
-      set ratio [expr {$small_slow / $small_fast}]
-      set spread [expr {$hop_slow - $ratio * $hop_fast}]
-      if {abs($spread) < 3.0} {
-        error "hops and small buffers of $branch scale alike from the fast corner to the slow one"
+      if {$fast_need < 0 || $slow_need < 0} {
+        puts [format "WARNING chain %s: its flops are %.1f ps (fast) and %.1f ps (slow) late without a chain" \
+          $branch [expr {-$fast_need}] [expr {-$slow_need}]]
       }
-      set hops [expr {max(0, round(($slow_need - $ratio * $fast_need) / $spread))}]
-      set delays [expr {max(0, round(($fast_need - $hops * $hop_fast) / $small_fast))}]
+      puts [format "chain %s: needs %.1f ps fast and %.1f ps slow; hop %.1f and %.1f ps, small buffer %.1f and %.1f ps" \
+        $branch $fast_need $slow_need $hop_fast $hop_slow $small_fast $small_slow]
+      # The two kinds scale differently but not by much, so the counts are searched for rather than
+      # solved: the fast corner, where hold binds, weighs more, and each cell costs a little. A first
+      # hop drives only half a crossing, so a hop's step measured on one chain does not hold for
+      # another count, and the hops are set once, when the chain is first built, on the typical steps.
+      set best ""
+      set fewest 0
+      set most 4
+      if {$round || [chain_counts $branch] ne {0 0}} {
+        set fewest [lindex [chain_counts $branch] 0]
+        set most $fewest
+      }
+      for {set hop_count $fewest} {$hop_count <= $most} {incr hop_count} {
+        for {set small_count 0} {$small_count <= 24} {incr small_count} {
+          set error_fast [expr {$hop_count * $hop_fast + $small_count * $small_fast - $fast_need}]
+          set error_slow [expr {$hop_count * $hop_slow + $small_count * $small_slow - $slow_need}]
+          set cost [expr {max(abs($error_fast), abs($error_slow) / 1.5) + 0.2 * ($hop_count + $small_count)}]
+          if {$best eq "" || $cost < [lindex $best 0] - 1e-9} {
+            set best [list $cost $hop_count $small_count]
+          }
+        }
+      }
+      lassign $best cost hops delays
       if {[chain_counts $branch] ne [list $hops $delays]} {
         dict set counts $branch [list $hops $delays]
       }
     }
-    puts [format "balance round %d: targets %.1f ps fast and %.1f ps slow, %d chains to change" $round \
-      [dict get $target fast] [dict get $target slow] [dict size $counts]]
+    puts [format "balance round %d: %d chains to change" $round [dict size $counts]]
     if {![dict size $counts]} break
     uplevel #0 $prepare
     dict for {branch pair} $counts {
@@ -207,25 +239,4 @@ proc report_branches {} {
         [dict get $arrivals $branch] $hops $hop_delay $delays $small_delay]
     }
   }
-}
-
-# On the routed database only the small buffers change, towards the north region's flops, from
-# which the port budgets count, at the fast corner. A chain without small buffers can't be shortened.
-proc trim_chains {corner} {
-  global branches
-  set arrivals [branch_arrivals $corner]
-  set reference [dict get $arrivals clk_north]
-  set changed {}
-  foreach branch [lrange $branches 1 end] {
-    lassign [chain_counts $branch] hops delays
-    lassign [chain_delays $branch $corner] hop_delay small_delay
-    set step [expr {$delays ? $small_delay / $delays : ($corner eq "fast" ? 10.0 : 18.0)}]
-    set count [expr {max(0, $delays + round(($reference - [dict get $arrivals $branch]) / $step))}]
-    if {$count != $delays} {
-      set_chain $branch $hops $count
-      lappend changed $branch
-    }
-  }
-  puts [format "trim at %s: reference %.1f ps, %d chains changed" $corner $reference [llength $changed]]
-  return $changed
 }

@@ -48,3 +48,26 @@ proc report_slice_clocks {} {
     }
   }
 }
+
+# the distribution's buffers, where they stand and when the edge reaches them
+proc report_distribution {} {
+  sta::worst_slack_cmd max
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set names {clk_root clk_spine clk_middle clk_north_feed clk_north_lift clk_quarter_0 clk_quarter_1}
+  for {set j 0} {$j < 4} {incr j} {
+    lappend names clk_pair_$j
+  }
+  for {set k 0} {$k < 8} {incr k} {
+    lappend names clk_slice_$k
+  }
+  foreach name $names {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {[$box yMin] / double($dbu)}]
+    puts [format "FIGURE distribution %s %s at %.3f %.3f um: input %.1f ps fast, %.1f ps slow; output %.1f ps fast, %.1f ps slow" \
+      $name [[$inst getMaster] getName] $x $y [pin_arrival $name/A fast] [pin_arrival $name/A slow] \
+      [pin_arrival $name/Y fast] [pin_arrival $name/Y slow]]
+  }
+}

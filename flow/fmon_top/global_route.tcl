@@ -1,16 +1,15 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/route_layers.tcl
+source [file dirname [info script]]/clock_guides.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/clock_balance.tcl
 load_clocked $flow_out/4_cts.odb placement
 set reports $flow_out/reports/5_1_global_route
 file mkdir $reports
 
-# With M7 as its top layer the router takes each slice's outline as closed on every layer, so no
-# net could cross a slice. M8 is made the top layer with no capacity, which opens M7 over the
-# slices and keeps every wire on M7 or below.
-set_routing_layers -signal M2-M8 -clock M4-M8
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M8 1.0
+# Clock nets stay on M4 and above: the router counts every net of the clock network as a clock net,
+# the north region's leaf nets too, and with M6 and M7 alone those leaf nets overflowed the region.
+global_route_layers
 
 # without -allow_congestion the router stops on any overflow that it can't resolve
 proc route_and_report {args} {
@@ -34,17 +33,24 @@ proc route_and_report {args} {
 pin_access
 puts "first route: [route_and_report -congestion_report_file $reports/congestion.rpt -verbose]"
 
-# The trunk runs on M7 over the slices, whose resistance is two thirds of the M5 that the estimate
-# assumed, so the delay chains are set again from the routes.
+# the distribution's branches must come out alike, on the same layers
+set distribution {clk_root_out clk_spine_out clk_middle_out clk_north_feed_out clk_north_lift_out}
+foreach name {quarter_0 quarter_1 pair_0 pair_1 pair_2 pair_3 slice_0 slice_7} {
+  lappend distribution clk_${name}_out
+}
+report_wire_length -net $distribution -global_route -verbose
+
+# The estimate at placement took every clock wire as M5 at the single width, so the chains are set
+# again from the routes.
 estimate_parasitics -global_routing
 puts "global route, before the chains are set again"
 report_worst_slack -max
 report_worst_slack -min
 report_slice_clocks
-set slice_offset 0.0
+report_distribution
 # After the chain edits the estimator is left inconsistent (EST-0104 in repair_design) unless the
 # placement estimate is made once before the routed one, so each round routes afresh and does that.
-balance_clocks 5 {} {
+balance_chains 5 {} {
   join_groups
   detailed_placement
   global_route
@@ -86,5 +92,8 @@ report_worst_slack -min
 report_tns -min
 report_slice_clocks
 report_design_area
+
+# the distribution's own guides, after every estimate from the router's routes (clock_guides.tcl)
+write_distribution_guides $reports/guides.txt
 
 write_db $flow_out/5_1_global_route.odb

@@ -1,10 +1,11 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/route_layers.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/clock_balance.tcl
 source [file dirname [info script]]/chain_fix.tcl
 source [file dirname [info script]]/slice_derate.tcl
 set ::clock_tree_built 1
-read_db $flow_out/5_3_clock_fix.odb
+read_db $flow_out/5_2_detail_route.odb
 set block [ord::get_db_block]
 set reports $flow_out/reports/5_4_hold_fix
 file mkdir $reports
@@ -18,14 +19,14 @@ create_clock -name clk -period 1111 [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_out/5_3_clock_fix.spef
+  read_spef -corner $corner $flow_out/5_2_detail_route.spef
 }
 read_constraints func
 derate_slice_views
 report_slice_clocks
 
 # the last picoseconds of the chains by flavour alone, which moves no wire
-puts "FIGURE chain cells swapped: [trim_flavours clk_north]"
+puts "FIGURE chain cells swapped: [trim_flavours]"
 report_branches
 puts "routed, before the hold fix"
 report_worst_slack -max
@@ -57,12 +58,8 @@ foreach net [$block getNets] {
 # loses its wires.
 remove_fillers
 
-# The database keeps the detailed router's top layer, M7, with which the global router takes each
-# slice as closed on every layer and sends a net that crosses one round its end. M8 is made the top
-# layer with no capacity, as in global route, so that new nets cross the slices on M7.
-set_routing_layers -signal M2-M8 -clock M4-M8
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M8 1.0
+# the layers and capacities of the global route (route_layers.tcl)
+global_route_layers
 global_route -start_incremental
 repair_timing -hold -hold_margin 10 -verbose
 set added {}

@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 # coupling changed by 6 fF in top-route-4 and moved every slice by 8 ps. So the chains are set once
 # more by flavour on the final routes, before any data cell is swapped.
 report_slice_clocks
-puts "FIGURE chain cells swapped on the final routes: [trim_flavours clk_north]"
+puts "FIGURE chain cells swapped on the final routes: [trim_flavours]"
 report_branches
 report_slice_clocks
 

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/route_layers.tcl
 source [file dirname [info script]]/clock_report.tcl
 set ::clock_tree_built 1
 read_db $flow_out/5_4_hold_fix.odb
@@ -47,12 +48,8 @@ foreach net [$block getNets] {
 # own estimate of the net's length, so a net that the router took the long way round stays as it is.
 remove_fillers
 
-# The database keeps the detailed router's top layer, M7, with which the global router takes each
-# slice as closed on every layer. M8 is made the top layer with no capacity, as in global route, so
-# that new nets cross the slices on M7.
-set_routing_layers -signal M2-M8 -clock M4-M8
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M8 1.0
+# the layers and capacities of the global route (route_layers.tcl)
+global_route_layers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10 -verbose
 # Besides its buffers, repair_design resizes cells, and a larger cell can overlap its neighbour, as a
