@@ -363,3 +363,65 @@ The first full pass through both flows and sign-off left misses that were traced
        clock-fix rounds, the hold and slew fixes to the final database, netlist and DEF (the SPEF differs
        in its date line only), so the whole top flow now repeats at its pinned 8 threads.
      - closed: clean-3 (*Clean builds (make signoff)*, Attempt 3)
+
+Clock distribution review
+=========================
+
+The top's clock distribution was changed after release 1.0 from a trunk with delay chains padded to the
+farthest slice to a tree symmetric along the stack (*Ailanthus-FMON specification*, Clocking). The new plan
+was reviewed before it was built by a reader who had no part in it and had only the requirements and the
+plan. The reader recomputed the tree's coordinates, wire lengths, levels and chain solution with OpenSTA on
+a netlist of the tree and the kit's libraries and extraction rules, and found them right, and showed the
+four faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - K1
+     - The wire rule of twice the width gave 0.064 um on M6 and M7, 0.048 um on M4 and M5 and 0.036 um
+       on M2 and M3. None is in the kit's width table (0.032, 0.16, 0.288 um and wider on M6 and M7), and
+       the deck flags an even multiple of the minimum width on pieces shorter than 0.641 um (M6.W.3 and
+       M7.W.3 on a 0.3 um test piece), while the router draws such wires without complaint.
+     - high
+     - The distribution's runs in the strip are 0.16 um wide on M7, and every other layer keeps the
+       default rule. The same width on M6 stopped the global router (GRT-0228), since the channel runs
+       cross the M2 to M7 via stacks under every supply strap.
+     - open: no routed top with the rule has been through DRC yet; the clock nets routed alone on it
+       gave 0 router markers (top-clock-3)
+   * - K2
+     - The plan's reasoning for the 5 ps bound left out on-chip variation, which takes more than the bound
+       from hold on every boundary class. An ingress input at FF has about 12 ps of data path against 8 ps
+       of uncertainty, 5 ps of spread and 5% of the capture clock (8 ps against the view, 15 ps flat), so
+       it starts at -9.6 ps in the top's run and -16.6 ps flat, not at -1 ps.
+     - medium
+     - The specification now tables the variation by boundary class and says that the hold repair covers
+       it, not the bound. The repair times the slices as flat timing reads them.
+     - open: the hold fix of a top with the new distribution has not run yet
+   * - K3
+     - The upper half of the west strip carries four clock wires that the lower half does not (the spine,
+       the north region's feed and lift, the root's run). Routed beside the tree's upper arms at the
+       default spacing, each neighbour adds about 0.033 fF/um and would make slices 4 to 7 late against 0
+       to 3 by about 6.7 ps at FF for one neighbour and 13.0 ps for two.
+     - medium
+     - The global route stage writes the distribution's guides: each net runs on M7 in a gcell column of
+       its own, the tree east of the strip's supply straps and the spine and the north region's branch
+       west of them. A spacing of 0.288 um on M7 took more tracks than a gcell holds, and the router's
+       own guides had put the upper quarter net in the spine's column (28.3 fF against 20.2 fF for the
+       lower one).
+     - top-clock-3, clock nets routed alone and extracted: quarter and pair points within 0.2 ps, slice
+       pins within 4.2 ps at FF and 4.8 ps at SS
+   * - K4
+     - The plan said that the flat check measures the port registers against a 5% window, while the bound
+       is 5 ps at FF and 10 ps at SS on each slice's pin arrival plus its view's mean tree. A slice that
+       meets the bound can fail such a check, since its port registers lie up to 30 ps from its own mean.
+     - low
+     - The text now says that the flow's reports measure the bound (FIGURE clock slice lines, on the
+       extracted routes in the final report) and that the flat check measures the port registers against
+       sign-off's window, a different requirement.
+     - the Clocking section of the specification

@@ -1106,56 +1106,140 @@ flow-state unit sits. The tree keeps the clock-pin slew at most 60 ps at
 the typical corner, and the port registers (ingress, egress, client, north ports) within 30 ps of their mean
 arrival. The slice's Liberty view gives the insertion delay of its tree.
 
-At the top, ``clk`` enters at the north edge. Its tree drives the north region, the link registers in each
-channel and the eight slice ``clk`` pins, and balances each slice pin early by the slice's insertion delay, so
-the link registers and the slice's port registers see the same edge. The north-side ports have 444.4 ps each
-way, for a path of a few micrometres, so any skew left there costs slack only. ``hclk`` enters at the north
-edge and reaches only the north region. Both trees are built for the slow corner.
+At the top, ``clk`` enters at the north edge, above the slices' ``clk`` pins, beside the other clock, reset
+and test ports. Its tree drives the north region, the link registers in each channel and the eight slice
+``clk`` pins. The slices' flops lie behind their own trees, so the top's registers are clocked later than
+the slice pins by the slice's insertion delay, and the link registers and the slices' port registers then
+see the same edge. ``hclk`` enters at the north edge and reaches only the north region. Both trees are built
+for the slow corner.
 
-The top's distribution is a trunk of buffers down the column of the slices' clock pins, one in each
-channel. Each trunk buffer feeds its slice's pin and its link's tree, and the root feeds the north region's
-tree, each through a delay chain ahead of the branch's head buffer. A chain has hops first, LVT BUFx16f
-cells that each drive a wire across the die on the channel's row (an interior hop takes 33 to 35 ps at FF
-and 46 ps at SS), and then LVT BUFx2 cells at the head (about 11 ps at FF and 19 ps at SS). A hop grows by
-1.4 from FF to SS and a small buffer by 1.8, so the two counts are set from both corners. The chains are
-set first at global route on the routes' estimate. The detailed routes move the branches from that
-balance, the slices' flops from -9 to -66 ps around the top's mean at SS in top-route-3, so the chains are
-set again on the extracted routes, in two rounds, against the north region's flops, from which the port
-budgets count. In each round only the end of a chain that changes is built again, its new cells are
-legalized with every other cell locked, and only their nets are routed again. A branch within 4 ps at FF
-and 6 ps at SS is left to the flavours. The hold fix then sets the chains' cells by flavour (LVT, RVT or
-SLVT, which share one footprint), each swap measured on the branch's own pin, so that no wire moves.
-Hold and slew are repaired after that on the extracted routes, and those stages route only the nets of
-the buffers that they add.
+The distribution to the slice pins is a binary tree that is symmetric along the stack, so that every pin
+sees the same buffers, the same wire lengths on the same layers and the same loads. Its branch points lie in
+the west strip, at the midpoints of the channels that they serve. With channel k centred at
+y\ :sub:`k` = 86.496 k + 83.478 um, the points are at the stack's middle (386.214 um), the two quarter points
+(213.222 and 559.206 um) and the four pair points (126.726 + 172.992 j um). A leaf buffer in each channel,
+2 um west of the slice pin, takes the channel's wire from its pair point and drives the pin and a small tap
+buffer for the link. A spine carries the edge from the port to the middle in two equal segments, from a
+root buffer below the port to a spine buffer in the strip and on to the middle.
+
+.. list-table:: Distribution of ``clk`` at the top
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - level
+     - cell (LVT)
+     - position (um)
+     - wire it drives
+   * - root
+     - BUFx16f
+     - 85.266, 733.2
+     - 214.7 um to the spine buffer
+   * - spine
+     - BUFx16f
+     - 2.87, 600.9
+     - 214.7 um to the middle
+   * - middle
+     - BUFx16f
+     - 2.87, 386.214
+     - 173.0 um to each quarter point
+   * - quarter (2)
+     - BUFx16f
+     - 2.87, 213.222 and 559.206
+     - 86.5 um to each pair point
+   * - pair (4)
+     - BUFx16f
+     - 2.87, 126.726 + 172.992 j
+     - 43.2 um up or down the strip and 80.4 um east along the channel to each leaf
+   * - leaf (8)
+     - BUFx12f
+     - 83.27, y\ :sub:`k`
+     - the slice pin (11.2 fF at SS) and the link's tap buffer (BUFx4f)
+
+The distribution's runs up and down the west strip are 0.16 um wide on M7 and keep 0.072 um from any other
+wire, the kit's least spacing beside a wide wire. The width is the kit's next legal width after the minimum
+(its width table allows 0.032, 0.16, 0.288 um and wider on M7, and no even multiple of the minimum), and it
+has a fifth of the minimum wire's resistance. The runs along the channels and across the north region keep
+the default rule on M6, because a wider wire there cannot pass the M2 to M7 via stacks under every supply
+strap (the global router stops with GRT-0228), and each is the same in every channel. Clock nets are routed
+on M4 to M8, as before, since the router counts the leaf nets of every tree as clock nets too and overflows
+the north region with M6 and M7 alone.
+
+On its own guides the router puts the strip's long runs on M5 at the default width, in whatever column has
+room, where the spine and the north region's branch lie beside the tree's upper arms. The global route
+stage therefore writes the distribution's guides itself. Each net runs up and down on M7 in a gcell column
+of its own: the middle, quarter and pair levels side by side east of the strip's supply straps, and the
+root, spine, feed and lift west of them, so that the straps stand between the tree and the other clock
+wires. A pin in another column is reached along its own row on M6. The routes are not held: the detailed
+router routes the distribution from these guides together with the signal nets.
+
+The north region's tree and each link's tree have a delay chain between their tap and their head buffer,
+which stands in for the slice's own tree. The north region's branch leaves the spine at the stack's middle
+beside the middle buffer, so that the spine is common to every path between the region and a slice, and
+rises up the strip through two BUFx16f (a feed at the middle and a lift 204 um above it) to its chain. A
+chain has hops first, BUFx16f cells that each drive a wire across the die on the head's row, and then
+BUFx2 cells at the head. A hop grows by about 1.4 from FF to SS and a small buffer by about 1.8, while the
+slice's tree grows by 1.69 (198.5 to 270.0 ps at SS against 119.6 to 158.4 ps at FF in its views), so the
+two counts are solved from both corners. The north region's chain is set against the mean of the slices'
+flops and each link's chain against its own slice's flops: first on the placement estimate, then on the
+global routes, and last by the flavours of the chain cells (LVT, RVT or SLVT, which share one footprint) on
+the extracted routes, so that no wire moves. The same flavour step sets the leaves, to take the
+last picoseconds between the slices.
 
 The distribution must hold each slice's flops (its pin's arrival plus the mean of the view's clock tree
 path) and each link's registers within 5 ps of the north region's flops at FF, and within 10 ps at SS,
-with extracted parasitics. The number comes from the ports. The top's minimum input delay is 0 against the
-top's mean, and the slice closes hold at a minimum input delay of 0 against its own clock, so a late slice
-has only the top's port buffer and wire for the ingress and credit inputs, about 12 ps at FF, against the
-8 ps of hold uncertainty. A spread of 5 ps at FF leaves that to the hold repair, whose margin is 10 ps. At SS
-a chain cannot follow FF exactly, because the hops and the small buffers scale differently from the trunk's
-wire, and hold has more room there. The flow's reports print each branch at both corners (FIGURE clock
-slice and FIGURE branch lines), and the flat check measures the port registers against the 5% window.
-Top-route-4 does not meet it: the slices' flops lie from -11.6 to +5.4 ps at FF and from -8.4 to +18.8 ps
-at SS, and the links' registers from -5.4 to +1.0 ps and from -2.6 to +7.4 ps. The trunk has no spacing
-rule, and the hold fix's routes beside its first segment took 6 fF of coupling from it and moved every
-slice by 8.5 ps after the chains were set. Top-route-5 keeps that distribution (slices -11.6 to +5.7 ps at FF and
--8.1 to +18.7 ps at SS). The hold at the ports that the bound was set for is met instead by the hold
-repair: the slice's views carry none of its derates, so the top's hold fix and its final flavour swaps
-time the views with their output arcs derated early by 0.87 and their hold checks by 1.27, measured so
-that no slice pin reads better at the top than in flat timing, and flat timing of top-route-5 passes
-hold in both modes at every corner (*Ailanthus-FMON flat timing and port-register clocks*, flat-4).
+with extracted parasitics. The bound keeps the nominal skew across the boundary small beside what on-chip
+variation takes from hold there, which the hold repair must cover and which the bound does not include.
+The variation is 5% of each path's clock branches beyond their last common pin, launch and capture
+together.
 
-A tree symmetric along the stack, with equal branches to each slice on a wide rule, routed before the
-signal nets and held, would not depend on the router at all. It was built through global route and its
-own clock routes (within 2.8 ps at the slices' pins), but its detailed route did not finish, and it is not
-part of the flow (*fmon_top routing runs*, Symmetric tree trial).
+.. list-table:: Clock branches beyond the common pin, by boundary class (estimate)
+   :header-rows: 1
+   :widths: 26 22 32 20
 
-The clean build clean-2 (the same flow, with the top's placement no longer mirrored) gives slices from
--4.8 to +6.3 ps at FF and from -5.0 to +6.4 ps at SS by its final report: within the 10 ps at SS, and
-1.3 ps over the 5 ps at FF at slice 4 (*Clean builds (make signoff)*, Attempt 2). The bound at FF stays
-missed.
+   * - class
+     - last common pin
+     - clock beyond it, each side (FF / SS)
+     - hold taken (FF / SS)
+   * - link k and slice k, both ways
+     - leaf k output
+     - link chain and tree, slice tree, about 139 / 234 ps each
+     - 13.9 / 23.4 ps
+   * - north region and link, both ways
+     - spine buffer output
+     - about 246 / 395 ps each
+     - 24.6 / 39.5 ps
+   * - input port to slice
+     - none, the minimum delay counts from the top's mean arrival
+     - capture only, about 300 / 475 ps to the flops
+     - 15.0 / 23.8 ps
+   * - slice to output port
+     - none
+     - launch only, as above
+     - 15.0 / 23.8 ps
+
+In the top's own runs a slice's tree is the view's underated arc, so half of the first class and the slice's
+part of the port classes are seen only in flat timing. The hold repair therefore times the slice views with
+derates measured against flat timing, an early derate of 0.87 on their output arcs and 1.27 on their hold
+checks, set by the worst pin. The links and their slices carry most of the boundary's nets,
+and their cost is set by the slice's tree and the link's chain, not by the distribution, so the lower
+insertion helps the north region's paths and the ports but not those.
+
+The flow's reports measure the bound: they print each branch at both corners on the stage's parasitics
+(FIGURE clock slice, FIGURE branch and FIGURE distribution lines), and the final report does so on the
+extracted routes. The flat check measures something else, the port registers of every level against the
+sign-off's window of 5% of the period around the mean of all registers, which a slice within the bound
+meets with its own port registers up to 30.6 ps from its mean.
+
+With the clock nets routed alone on these guides and extracted (top-clock-3, *fmon_top clock distribution
+runs*), the slice pins see the edge 209.9 to 214.1 ps after the port at FF and 292.4 to 297.2 ps at SS
+before any trimming, so the slices' flops lie at 348.9 to 353.1 ps and 526.7 to 531.4 ps, about a quarter
+earlier than the 466.0 ps and 714.7 ps of the trunk in release 1.0 (clean-3). The quarter and pair points
+agree within 0.2 ps. What remains between the pins comes at the leaves, whose runs along the channels lie
+on different rows. The chains of that run were set on the global route's estimate, which misses the wide
+M7 runs, so the north region's flops lay 20.0 to 24.2 ps before the slices' at FF. The chains are to be set
+on the clock nets' own extracted routes before the signal nets are routed, and the top built with this
+distribution has not yet been routed to the end and signed off. Until then release 1.0's figures stand
+for the design (*Clean builds (make signoff)*, Attempt 3).
 
 Power
 =====

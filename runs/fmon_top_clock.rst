@@ -1,0 +1,130 @@
+fmon_top clock distribution runs
+================================
+
+Release 1.0 distributed ``clk`` at the top through a trunk down the column of the slices' clock pins,
+with delay chains padded to the farthest slice and set again on the extracted routes in two clock-fix
+rounds. Its mean insertion was 714.7 ps at SS and 466.0 ps at FF, and its hold fix added 6,190 buffers
+(clean-2, clean-3). These runs replace it with the tree that is symmetric along the stack, which the
+specification derives under Clocking. Every run here starts from a slice built again from an empty
+``build/`` on 28 December 2026 (44 minutes, every figure of its final report equal to slice-route-8's:
+setup +140.1 ps, hold +6.2 ps, mean clock 285.6 ps at SS) and from the top's placement, which the new
+tree does not change.
+
+Review of the plan
+------------------
+
+The plan was reviewed before it was built (*Ailanthus-FMON design review*, Clock distribution review).
+Its first form gave the distribution a wire rule of twice the width, which is no legal width in the kit
+(K1), and left out on-chip variation in the reasoning for the 5 ps bound (K2). The reviewer also showed
+that the clock wires that only the upper half of the west strip carries can couple into the tree's upper
+arms (K3). The rule became 0.16 um on M7, and the spine and the north region's branch moved west of the
+strip's supply straps.
+
+Run top-clock-2: the tree on the router's own guides
+----------------------------------------------------
+
+Run top-clock-2 built the tree in the tree stage (``4_1_cts``) and took it through global route and into
+detailed route. Four faults of the first attempts were found and fixed on the way:
+
+- The tree builder's long-wire repair (``-repair_clock_nets``) buffered the distribution, which it saw as
+  five long wires (``[INFO RSZ-0048] Inserted 7 buffers in 5 nets``), differently in each half, so the
+  quarter points' inputs lay 12.8 ps apart at FF. That repair found no long wire below the heads in
+  release 1.0, so it is off, and the distribution's nets are kept from the resizer.
+- A 0.16 um rule on M6 stopped the global router (``[ERROR GRT-0228] Horizontal edge usage exceeds the
+  maximum allowed``), because a wide wire along a channel cannot pass the M2 to M7 via stacks under
+  every supply strap. The wide rule is now on M7 alone.
+- Clock nets on M6 and M7 alone overflowed the north region, since the router counts the leaf nets of
+  every tree as clock nets (extra iterations past 30 of 50 on a route that release 1.0 finished in 4).
+  Clock nets stay on M4 to M8.
+- The chain balance oscillated between one and two hops on every link, because a first hop drives
+  only half a crossing and so measures about 18.5 ps at FF against 32 ps for an interior one. Hops
+  are now chosen once, when a chain is first built, and the later rounds change small buffers only.
+
+On the router's own guides the strip's long vertical runs came out on M5 at the default width, in the
+gcell column at the die's west edge. Closing M3 and M5 in the strip by a region adjustment moved only
+the spine to M7, and a global adjustment of M5 moved nothing in the full design. The symmetric nets
+were routed alike (the quarter nets 180.0 and 180.2 um, 172.6 and 172.5 um of it on M5), but the clock nets routed alone in
+detail and extracted (the next section's method, on the database of this run) put the slice pins 286.2
+to 316.4 ps after the port at FF and 377.0 to 419.6 ps at SS. The two quarter nets differ in load,
+20.2 fF against 28.3 fF, because the upper one runs in the same edge column as the spine and the north
+region's feed. The north region's flops came 58 ps before the slices' mean at FF, because its chain was
+set on the estimate of those M5 routes.
+
+The tree stage of this run also added 2,094 hold buffers, against 615 in release 1.0's flow at the same
+stage (rebuilt in this session from the same placement), and by class at global route 1,970 of its 2,050
+serve the ingress inputs (``scripts/hold_classes_top.tcl``; release 1.0's flow: 456 of 578). The ingress
+minimum delay counts from the reference register of the top's mean arrival, whose clock path is derated
+early, while the slice pin's clock is derated late, and the two share no path in the timer (no
+reconvergence credit), so each picosecond of insertion on either side costs hold. The router's M5
+routes made the tree slower than release 1.0's trunk by the estimate (slice pins 340.9 ps at FF against
+303.1 ps), and the hold repair paid for it.
+
+Run top-clock-3: the tree on its own guides
+-------------------------------------------
+
+The global route stage now writes the distribution's guides itself (``flow/fmon_top/clock_guides.tcl``):
+each net runs up and down on M7 at its wide rule in a gcell column of its own, the middle, quarter and
+pair levels side by side east of the strip's straps and the root, spine, feed and lift west of them, and
+reaches a pin in another column along that pin's row on M6. A first trial of the guides on top-clock-2's
+global route (columns written by hand) put the slice pins within 7.3 ps of each other at FF, with the
+upper quarter point still 2.5 ps after the lower one. The flow's own run, top-clock-3 (commit 07d8db8,
+``make top-global-route`` then ``make top-clock-alone``), routed the clock nets alone from the stage's
+database with 0 markers and extracted them (06:22 to 06:37 UTC, beside the full detailed route):
+
+.. list-table:: Clock nets routed alone and extracted (ps)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - quantity
+     - router's guides (top-clock-2)
+     - own guides (top-clock-3)
+     - release 1.0 (clean-3 final)
+   * - slice pins, FF
+     - 286.2 to 316.4
+     - 209.9 to 214.1
+     - 322.1 to 333.2
+   * - slice pins, SS
+     - 377.0 to 419.6
+     - 292.4 to 297.2
+     - 475.4 to 486.8
+   * - slices' flops, FF
+     - 425.2 to 461.5
+     - 348.9 to 353.1
+     - 461.1 to 472.2
+   * - slices' flops, SS
+     - 611.3 to 653.9
+     - 526.7 to 531.4
+     - 709.7 to 721.1
+   * - north region's flops, FF / SS
+     - 388.1 / 560.9
+     - 328.6 / 487.7
+     - 466.0 / 714.7 (mean of all registers)
+   * - quarter points' inputs, FF
+     - 184.5 and 192.0
+     - 133.6 and 133.8
+     - no such point
+
+The two quarter points now agree within 0.2 ps and the four pair points within 0.2 ps. What remains
+between the slice pins (4.2 ps at FF, 4.8 ps at SS) comes at the leaves: the two leaves of one pair
+differ by up to 3.6 ps (pair 1: slice 2's leaf input 190.7 ps, slice 3's 194.3 ps at FF), since each
+reaches its channel on M6 along a different row. The slices' flops come about a quarter earlier than in release 1.0
+at both corners. The chains were set on the estimate of the global route, so the north region's flops lie
+20.0 to 24.2 ps before the slices' at FF (38.0 to 42.8 ps at SS), and the links 12 to 22 ps before their
+own slices at FF. They must be set again on these extracted routes before the signal nets are routed.
+
+The release 1.0 column takes clean-3's pins and adds the view's mean tree (139.0 ps at FF, 234.3 ps at SS)
+so that the rows compare alike.
+
+Not yet run
+-----------
+
+- The chains on the clock nets' own extracted routes: the balance now runs on the placement estimate
+  and on the global route's estimate, both of which miss the wide M7 runs.
+- The detailed route of top-clock-3 with the signal nets was started at 06:16 UTC and had not finished
+  when this record was written; the hold fix, the final stage and every sign-off run of the new top
+  are still to come, so no figure of the finished top is given here.
+- Flat timing, the hold buffers by class after the hold fix, and the before-and-after table of hold
+  buffers, own cells, own cell area and power against release 1.0. For the table's first column,
+  release 1.0's flow was rebuilt in a copy of commit 70ce1ea beside these runs; it was stopped in its
+  second clock-fix round to free the machine, so its hold buffers by class are known at global route
+  only (578, of which 456 serve the ingress inputs).

@@ -27,9 +27,11 @@ the command (the flow's own BDD proof stands in for it), and so fail the release
 database of both levels is identical to those of the earlier clean build clean-2 (and the slice's to
 slice-route-8's), so figures first measured there are clean-3's as well; a row names another run where it
 has one. The RTL is frozen at commit 7c4c45a, with one change to the flow table's assertions since (see
-*RTL freeze* in the specification). The commits after 0965f7d change records and documents, runs/signoff.csv
+*RTL freeze* in the specification). The commits after 0965f7d up to 70ce1ea change records and documents, runs/signoff.csv
 (as release-1's `--record` renewed it), signoff/pending (one row of the project's own, under a key that
-`signoff` does not judge) and `make port-paths`, and no input of a flow stage.
+`signoff` does not judge) and `make port-paths`, and no input of a flow stage. The commits after 70ce1ea
+replace the top's clock distribution on the way to release 1.1 (next section), and the table below keeps
+release 1.0's figures until a release on the new distribution replaces them.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -96,6 +98,14 @@ Open:
   symmetric along the stack (built through global route, its detailed route unfinished, not in the flow).
   The bound was set for hold at the ports, which the hold repair with the slice derates now meets in flat
   timing. The miss stands in signoff/pending as the project's own row `clock-distribution`.
+- The top's flow after 70ce1ea builds the new clock distribution, a tree symmetric along the stack
+  (runs/fmon_top_clock.rst), and has not yet been run to the end: `make signoff` on it, the hold fix and
+  every sign-off run of the top are still to come, and release 1.0's flow (commit 0965f7d) is the one
+  that signs off. Routed alone and extracted on its own guides (top-clock-3), the tree puts the slice
+  pins within 4.2 ps of each other at FF and the slices' flops at about 351 ps (529 ps at SS) against
+  466.0 ps (714.7 ps) in release 1.0, but its chains, set on an estimate, leave the north region 20 to
+  24 ps ahead of the slices at FF, and its tree stage added 2,094 hold buffers against 615 in release
+  1.0's flow.
 - Release-1 reused clean-3's databases, built from an empty `build/` by clean-3's own make, and ran every
   sign-off run, own script, hand-off and release run again on them. A single `make release` from empty
   (about 8 hours) has not been run to its end.
