@@ -127,7 +127,7 @@ top-global-place: $(TOP_FLOW)/3_1_global_place.odb
 top-place: $(TOP_FLOW)/3_2_detail_place.odb
 
 # clock trees of both clocks, with setup and hold repair in func mode and hold repair in shift mode
-.PHONY: top-cts top-global-route top-clock-alone top-route top-hold-fix top-final
+.PHONY: top-cts top-global-route top-clock-alone top-clock-chains top-route top-hold-fix top-final
 $(TOP_FLOW)/4_cts.inputs: $(TOP_FLOW)/3_2_detail_place.odb flow/fmon_top/cts.tcl flow/fmon_top/clock_report.tcl \
     flow/fmon_top/clock_balance.tcl flow/fmon_top/shift_hold.tcl $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
 	$(top_inputs_hash)
@@ -146,7 +146,7 @@ $(TOP_FLOW)/5_1_global_route.inputs: $(TOP_FLOW)/4_cts.odb flow/fmon_top/global_
 $(TOP_FLOW)/5_1_global_route.odb: $(TOP_FLOW)/5_1_global_route.inputs
 	$(call top_session,flow/fmon_top/global_route.tcl,5_1_global_route)
 
-$(TOP_FLOW)/5_2_detail_route.inputs: $(TOP_FLOW)/5_1_global_route.odb flow/fmon_top/detail_route.tcl $(TOP_COMMON) FORCE
+$(TOP_FLOW)/5_2_detail_route.inputs: $(TOP_FLOW)/5_1_clock_chains.odb flow/fmon_top/detail_route.tcl $(TOP_COMMON) FORCE
 	$(top_inputs_hash)
 
 $(TOP_FLOW)/5_2_detail_route.odb: $(TOP_FLOW)/5_2_detail_route.inputs
@@ -166,6 +166,17 @@ $(TOP_FLOW)/5_1_clock_alone.odb: $(TOP_FLOW)/5_1_clock_alone.inputs
 	$(call top_session,flow/fmon_top/clock_alone_report.tcl,5_1_clock_alone_report)
 
 top-clock-alone: $(TOP_FLOW)/5_1_clock_alone.odb
+
+# the chains of the north region and the links set again on those extracted routes
+$(TOP_FLOW)/5_1_clock_chains.inputs: $(TOP_FLOW)/5_1_clock_alone.odb $(TOP_FLOW)/5_1_global_route.odb flow/fmon_top/clock_chains.tcl \
+    flow/fmon_top/route_layers.tcl flow/fmon_top/clock_guides.tcl flow/fmon_top/clock_report.tcl flow/fmon_top/clock_balance.tcl \
+    $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
+	$(top_inputs_hash)
+
+$(TOP_FLOW)/5_1_clock_chains.odb: $(TOP_FLOW)/5_1_clock_chains.inputs
+	$(call top_session,flow/fmon_top/clock_chains.tcl,5_1_clock_chains)
+
+top-clock-chains: $(TOP_FLOW)/5_1_clock_chains.odb
 top-route: $(TOP_FLOW)/5_2_detail_route.odb
 
 # hold repaired on the extracted routes: only the new buffers are placed and only their nets routed

@@ -96,6 +96,7 @@ proc set_chain {head hops delays} {
     [$element findITerm Y] connect $net
     $element setLocation {*}$location
     $element setPlacementStatus PLACED
+    lappend ::new_clock_cells $element
   }
   [$head_inst findITerm A] connect $net
   $tap setDoNotTouch $held

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-read_db $flow_out/5_1_global_route.odb
+read_db $flow_out/5_1_clock_chains.odb
 set block [ord::get_db_block]
 set reports $flow_out/reports/5_2_detail_route
 file mkdir $reports
