@@ -415,7 +415,8 @@ four faults below.
        own guides had put the upper quarter net in the spine's column (28.3 fF against 20.2 fF for the
        lower one).
      - top-clock-3, clock nets routed alone and extracted: quarter and pair points within 0.2 ps, slice
-       pins within 4.2 ps at FF and 4.8 ps at SS
+       pins within 4.2 ps at FF and 4.8 ps at SS; with the chains set on those routes, the slices' flops
+       -0.3 to +3.8 ps from the north region at FF; the full detailed route not yet judged
    * - K4
      - The plan said that the flat check measures the port registers against a 5% window, while the bound
        is 5 ps at FF and 10 ps at SS on each slice's pin arrival plus its view's mean tree. A slice that

@@ -1181,8 +1181,9 @@ BUFx2 cells at the head. A hop grows by about 1.4 from FF to SS and a small buff
 slice's tree grows by 1.69 (198.5 to 270.0 ps at SS against 119.6 to 158.4 ps at FF in its views), so the
 two counts are solved from both corners. The north region's chain is set against the mean of the slices'
 flops and each link's chain against its own slice's flops: first on the placement estimate, then on the
-global routes, and last by the flavours of the chain cells (LVT, RVT or SLVT, which share one footprint) on
-the extracted routes, so that no wire moves. The same flavour step sets the leaves, to take the
+global routes, then on the clock nets routed alone in detail and extracted (both estimates take the wide M7
+runs as M5), and last by the flavours of the chain cells (LVT, RVT or SLVT, which share one footprint) on
+the extracted routes of the whole design, so that no wire moves. The same flavour step sets the leaves, to take the
 last picoseconds between the slices.
 
 The distribution must hold each slice's flops (its pin's arrival plus the mean of the view's clock tree
@@ -1232,14 +1233,13 @@ meets with its own port registers up to 30.6 ps from its mean.
 
 With the clock nets routed alone on these guides and extracted (top-clock-3, *fmon_top clock distribution
 runs*), the slice pins see the edge 209.9 to 214.1 ps after the port at FF and 292.4 to 297.2 ps at SS
-before any trimming, so the slices' flops lie at 348.9 to 353.1 ps and 526.7 to 531.4 ps, about a quarter
-earlier than the 466.0 ps and 714.7 ps of the trunk in release 1.0 (clean-3). The quarter and pair points
-agree within 0.2 ps. What remains between the pins comes at the leaves, whose runs along the channels lie
-on different rows. The chains of that run were set on the global route's estimate, which misses the wide
-M7 runs, so the north region's flops lay 20.0 to 24.2 ps before the slices' at FF. The chains are to be set
-on the clock nets' own extracted routes before the signal nets are routed, and the top built with this
-distribution has not yet been routed to the end and signed off. Until then release 1.0's figures stand
-for the design (*Clean builds (make signoff)*, Attempt 3).
+before any trimming, and the quarter and pair points agree within 0.2 ps. What remains between the pins
+comes at the leaves, whose runs along the channels lie on different rows. With the chains set once on
+those routes, the slices' flops lie -0.3 to +3.8 ps from the mean of the top's registers at FF and +1.8 to
++6.3 ps at SS, within the bounds, and that mean is 349.0 ps at FF and 524.8 ps at SS, against 466.0 ps and
+714.7 ps for the trunk of release 1.0 (clean-3). These figures come before the signal nets are routed, and
+the top built with this distribution has not yet been routed to the end and signed off. Until then release
+1.0's figures stand for the design (*Clean builds (make signoff)*, Attempt 3).
 
 Power
 =====

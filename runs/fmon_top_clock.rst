@@ -115,16 +115,58 @@ own slices at FF. They must be set again on these extracted routes before the si
 The release 1.0 column takes clean-3's pins and adds the view's mean tree (139.0 ps at FF, 234.3 ps at SS)
 so that the rows compare alike.
 
+Chains on the clock's own routes
+--------------------------------
+
+A new stage, ``5_1_clock_chains`` (``flow/fmon_top/clock_chains.tcl``), reads the global route's database
+with the parasitics of the clock nets routed alone, sets every chain once against the slices' flops with
+the hops kept and the small buffers counted from their own extracted step, legalizes only the new cells,
+routes their nets incrementally and writes the distribution's guides again. On top-clock-3 it changed all
+nine chains (60 cells built again; the north region's from 5 to 7 small buffers, the links' from 5 to 6
+or 7) in about a minute. The clock nets of its database, routed alone once more (0 markers) and
+extracted, gave:
+
+.. list-table:: After the chains were set on the clock's own routes (top-clock-3, ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - quantity
+     - FF
+     - SS
+   * - mean of the top's registers
+     - 349.0
+     - 524.8
+   * - slices' flops from that mean
+     - -0.3 to +3.8
+     - +1.8 to +6.3
+   * - links' registers from their own slice's flops
+     - -3.0 to +0.4
+     - +1.8 to +7.5
+   * - release 1.0: mean of the top's registers (clean-3)
+     - 466.0
+     - 714.7
+   * - release 1.0: slices' flops from that mean (clean-3)
+     - -4.8 to +6.3
+     - -5.0 to +6.4
+
+On the clock's own routes the slices' flops now lie within the specification's bounds of 5 ps at FF and
+10 ps at SS of the north region, and the insertion is 25% lower at FF and 27% lower at SS than release
+1.0's. These are figures before the signal nets are routed, without their coupling on the channels' M6
+runs and the chains' short nets, which the hold fix's flavour step and the final report must show. That
+stage was run by hand in this session (the same session that the make target runs); ``make top-route``
+now routes the database that it writes.
+
 Not yet run
 -----------
 
-- The chains on the clock nets' own extracted routes: the balance now runs on the placement estimate
-  and on the global route's estimate, both of which miss the wide M7 runs.
-- The detailed route of top-clock-3 with the signal nets was started at 06:16 UTC and had not finished
-  when this record was written; the hold fix, the final stage and every sign-off run of the new top
-  are still to come, so no figure of the finished top is given here.
-- Flat timing, the hold buffers by class after the hold fix, and the before-and-after table of hold
-  buffers, own cells, own cell area and power against release 1.0. For the table's first column,
-  release 1.0's flow was rebuilt in a copy of commit 70ce1ea beside these runs; it was stopped in its
-  second clock-fix round to free the machine, so its hold buffers by class are known at global route
-  only (578, of which 456 serve the ingress inputs).
+- The detailed route with the signal nets on the chained database. A detailed route of top-clock-3's
+  global route before the chain stage (commit 07d8db8) was started at 06:16 UTC beside these runs and
+  was still in its optimization iterations when this record was written.
+- The hold fix, the slew fix and the final stage of the new top, every sign-off run of it, flat timing,
+  the hold buffers by class after the hold fix, and the before-and-after table of hold buffers, own
+  cells, own cell area and power against release 1.0. For that table's first column, release 1.0's flow
+  was rebuilt in a copy of commit 70ce1ea beside these runs; it was stopped in its second clock-fix round
+  to free the machine, so its hold buffers by class are known at global route only (578, of which 456
+  serve the ingress inputs).
+- The hold fix against flat timing per pin in place of the views' two derates (a calibration by SDF
+  increments from flat timing is being written and is not part of the flow).

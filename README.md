@@ -101,11 +101,11 @@ Open:
 - The top's flow after 70ce1ea builds the new clock distribution, a tree symmetric along the stack
   (runs/fmon_top_clock.rst), and has not yet been run to the end: `make signoff` on it, the hold fix and
   every sign-off run of the top are still to come, and release 1.0's flow (commit 0965f7d) is the one
-  that signs off. Routed alone and extracted on its own guides (top-clock-3), the tree puts the slice
-  pins within 4.2 ps of each other at FF and the slices' flops at about 351 ps (529 ps at SS) against
-  466.0 ps (714.7 ps) in release 1.0, but its chains, set on an estimate, leave the north region 20 to
-  24 ps ahead of the slices at FF, and its tree stage added 2,094 hold buffers against 615 in release
-  1.0's flow.
+  that signs off. Routed alone and extracted on its own guides, with its chains set once on those
+  routes (top-clock-3), the tree puts the slices' flops -0.3 to +3.8 ps from the north region at FF and
+  +1.8 to +6.3 ps at SS, and the top's registers at 349.0 ps at FF (524.8 ps at SS) against 466.0 ps
+  (714.7 ps) in release 1.0; these are figures before the signal nets are routed. Its tree stage added
+  2,094 hold buffers against 615 in release 1.0's flow, mostly on the ingress inputs.
 - Release-1 reused clean-3's databases, built from an empty `build/` by clean-3's own make, and ran every
   sign-off run, own script, hand-off and release run again on them. A single `make release` from empty
   (about 8 hours) has not been run to its end.
