@@ -1237,8 +1237,11 @@ before any trimming, and the quarter and pair points agree within 0.2 ps. What r
 comes at the leaves, whose runs along the channels lie on different rows. With the chains set once on
 those routes, the slices' flops lie -0.3 to +3.8 ps from the mean of the top's registers at FF and +1.8 to
 +6.3 ps at SS, within the bounds, and that mean is 349.0 ps at FF and 524.8 ps at SS, against 466.0 ps and
-714.7 ps for the trunk of release 1.0 (clean-3). These figures come before the signal nets are routed, and
-the top built with this distribution has not yet been routed to the end and signed off. Until then release
+714.7 ps for the trunk of release 1.0 (clean-3). These figures come before the signal nets are routed. In
+the full detailed route the slice pins stay within 3.9 ps at FF, but the north region's own tree comes
+18.2 ps later than with the clock nets alone, because its flops sit among the region's signal wiring, so
+the region's chain must be set with that coupling counted. The top built with this distribution has not
+yet been routed to the end and signed off. Until then release
 1.0's figures stand for the design (*Clean builds (make signoff)*, Attempt 3).
 
 Power

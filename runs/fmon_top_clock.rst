@@ -156,17 +156,65 @@ runs and the chains' short nets, which the hold fix's flavour step and the final
 stage was run by hand in this session (the same session that the make target runs); ``make top-route``
 now routes the database that it writes.
 
+Full detailed route
+-------------------
+
+The detailed route of top-clock-3's global route before the chain stage (commit 07d8db8, started 06:16
+UTC beside the other runs, database written 07:03) routed the whole top with the distribution on its own
+guides: 0 markers and no open net (``FIGURE routing violations 0, nets without wires 0``). Extracted in a
+session of its own and reported as the clock-alone report does (by hand, on that database), it gave:
+
+.. list-table:: Clock nets alone against the full route, top-clock-3 before the chain stage (ps, FF)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - quantity
+     - clock nets alone
+     - full route
+   * - slice pins
+     - 209.9 to 214.1
+     - 211.4 to 215.3
+   * - slices' flops
+     - 348.9 to 353.1
+     - 350.3 to 354.3
+   * - links' registers
+     - 330.2 to 339.7
+     - 330.4 to 342.1
+   * - north region's flops
+     - 328.6
+     - 346.8
+   * - the lift's output
+     - 155.8
+     - 157.0
+
+The signal nets move the slice pins and the links by 1 to 2 ps and keep the pins within 3.9 ps of each
+other (4.5 ps at SS, 294.3 to 298.8 ps), so the distribution's symmetry holds in the full route. The north
+region's own tree, however, is 18.2 ps later at FF in the full route, while its feed and lift move by
+1.2 ps: the region's 5,488 flops sit among its densest signal wiring, which the clock nets routed alone
+do not see. The chain stage, which sets the region's chain on the clock nets alone, would therefore put
+the region about 18 ps after the slices in the full route. The region's chain must be set with the
+coupling of its own tree counted, on the full route's extraction (its cells stand at the region's head
+and only their short nets would be routed again) or against a measured allowance. The links' chains are
+not affected.
+
 Not yet run
 -----------
 
-- The detailed route with the signal nets on the chained database. A detailed route of top-clock-3's
-  global route before the chain stage (commit 07d8db8) was started at 06:16 UTC beside these runs and
-  was still in its optimization iterations when this record was written.
+- The detailed route with the signal nets on the chained database, and the correction of the north
+  region's chain described above.
 - The hold fix, the slew fix and the final stage of the new top, every sign-off run of it, flat timing,
   the hold buffers by class after the hold fix, and the before-and-after table of hold buffers, own
   cells, own cell area and power against release 1.0. For that table's first column, release 1.0's flow
   was rebuilt in a copy of commit 70ce1ea beside these runs; it was stopped in its second clock-fix round
   to free the machine, so its hold buffers by class are known at global route only (578, of which 456
   serve the ingress inputs).
-- The hold fix against flat timing per pin in place of the views' two derates (a calibration by SDF
-  increments from flat timing is being written and is not part of the flow).
+- The hold fix against flat timing per pin in place of the views' two derates. The script that makes
+  the per-pin correction (``flow/fmon_top/slice_calibration.tcl``) is written: for one corner it times
+  the flat hierarchy and the top on its views, and writes SDF increments on the slices' hold checks and
+  minimum clock-to-output arcs, then checks that the top with them reads every calibrated pin as flat
+  timing does. On the full route above it calibrated 2,595 inputs and 4,792 outputs at FF (hold
+  increments -4.6 to +20.6 ps, median +4.4) and 2,540 and 4,792 at SS (+6.5 to +35.7, median +9.2), with
+  worst residuals of 0.05 and 0.08 ps against its 0.5 ps limit, and it failed, as it must, on an SDF with
+  one increment changed by 1 ps (residual -0.95 ps). The increments must be read after a full timing
+  update and in place of ``derate_slice_views``, and they are frozen at their read-time values while the
+  repair changes a pin's load or slew. The hold fix does not use it yet.

@@ -26,4 +26,4 @@ clean-2,2026-12-27,2d2a0da (65ea61e and c92ac52 taken in),both,make signoff to i
 clean-3,2026-12-27,0965f7d,both,make signoff: fmon_slice and fmon_top SIGNOFF PASS; retransmission top stopped in its run,126.6,0.0,0.9,0,0,4947.3,clean clone with nothing taken in; every database of both levels identical to clean-2's (whole top flow repeats); own scripts all pass; base part ended after 5 h 40 min; release_fmon_slice PASS and release_fmon_slice_eco FAIL (equiv tool row) by hand
 release-1,2026-12-27,0965f7d,both,make release on clean-3's databases: fmon_slice and fmon_top SIGNOFF PASS and release PASS; fmon_slice_eco and fmon_top_eco SIGNOFF OPEN and release FAIL (equiv tool row),126.6,0.0,0.9,0,0,4947.3,release 1.0; no flow stage ran again; every own script and check-flat-eco passed (retransmission flat setup +98.0 ps SS and hold +3.9 ps FF); both hand-off sets written (36 files each); 2 h 56 min
 top-clock-2,2026-12-28,07d8db8 without the guide step,fmon_top,global route; clock nets routed alone and extracted in a scratch run,60.9,0.0,-0.1,0,not routed,not read,tree symmetric along the stack on the global router's own guides: strip runs on M5 at the default width; slice pins 286.2 to 316.4 ps at FF (clock nets alone and extracted); upper quarter net 28.3 fF against 20.2 fF beside the spine; tree stage 2094 hold buffers (615 in release 1.0's flow)
-top-clock-3,2026-12-28,07d8db8 and the chain stage of the next commit,fmon_top,"global route, make top-clock-alone, the chain stage, the clock nets routed alone again; detailed route with the signal nets started",31.4,0.0,-1.9,0,0 (clock nets alone),5344.6,distribution guides written by the flow (M7 column of its own for each level); clock nets alone: slice pins 209.9 to 214.1 ps at FF; quarter and pair points within 0.2 ps; after the chain stage (60 cells) the slices' flops -0.3 to +3.8 ps from the north region at FF and +1.8 to +6.3 ps at SS; mean of the top's registers 349.0 ps at FF and 524.8 ps at SS (release 1.0: 466.0 and 714.7)
+top-clock-3,2026-12-28,07d8db8 and the chain stage of the next commit,fmon_top,"global route, make top-clock-alone, the chain stage, the clock nets routed alone again; detailed route of the pre-chain database (0 markers)",31.4,0.0,-1.9,0,0,5344.6,"distribution guides written by the flow (M7 column of its own for each level); clock nets alone: slice pins 209.9 to 214.1 ps at FF; quarter and pair points within 0.2 ps; after the chain stage (60 cells) the slices' flops -0.3 to +3.8 ps from the north region at FF and +1.8 to +6.3 ps at SS; mean of the top's registers 349.0 ps at FF and 524.8 ps at SS (release 1.0: 466.0 and 714.7); full detailed route before the chain stage: slice pins 211.4 to 215.3 ps at FF, north region's tree 18.2 ps later than with the clock nets alone (its signal coupling), so the chain stage overshoots the region by about that"

@@ -104,7 +104,10 @@ Open:
   that signs off. Routed alone and extracted on its own guides, with its chains set once on those
   routes (top-clock-3), the tree puts the slices' flops -0.3 to +3.8 ps from the north region at FF and
   +1.8 to +6.3 ps at SS, and the top's registers at 349.0 ps at FF (524.8 ps at SS) against 466.0 ps
-  (714.7 ps) in release 1.0; these are figures before the signal nets are routed. Its tree stage added
+  (714.7 ps) in release 1.0; these are figures before the signal nets are routed. The full detailed
+  route (0 markers, before the chain stage) keeps the slice pins within 3.9 ps at FF, but there the
+  north region's own tree is 18.2 ps later than with the clock nets alone, so the chain stage as it
+  stands would put the region about that far after the slices. Its tree stage added
   2,094 hold buffers against 615 in release 1.0's flow, mostly on the ingress inputs.
 - Release-1 reused clean-3's databases, built from an empty `build/` by clean-3's own make, and ran every
   sign-off run, own script, hand-off and release run again on them. A single `make release` from empty
