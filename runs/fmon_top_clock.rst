@@ -55,9 +55,11 @@ stage (rebuilt in this session from the same placement), and by class at global 
 serve the ingress inputs (``scripts/hold_classes_top.tcl``; release 1.0's flow: 456 of 578). The ingress
 minimum delay counts from the reference register of the top's mean arrival, whose clock path is derated
 early, while the slice pin's clock is derated late, and the two share no path in the timer (no
-reconvergence credit), so each picosecond of insertion on either side costs hold. The router's M5
-routes made the tree slower than release 1.0's trunk by the estimate (slice pins 340.9 ps at FF against
-303.1 ps), and the hold repair paid for it.
+reconvergence credit), so each picosecond of insertion on either side costs hold. The estimates of
+the tree and global route stages take the distribution as M5 at the default width, which makes it slower
+than release 1.0's trunk there (slice pins 381.6 ps at FF at the tree stage and 340.9 ps at global route,
+against 303.1 ps at release 1.0's global route), and the hold repair paid for it. The extracted routes are
+far faster (about 212 ps), so the repair at those stages must be judged again once it reads them.
 
 Run top-clock-3: the tree on its own guides
 -------------------------------------------
