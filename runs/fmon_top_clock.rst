@@ -51,7 +51,7 @@ region's feed. The north region's flops came 58 ps before the slices' mean at FF
 set on the estimate of those M5 routes.
 
 The tree stage of this run also added 2,094 hold buffers, against 615 in release 1.0's flow at the same
-stage (rebuilt in this session from the same placement), and by class at global route 1,970 of its 2,050
+stage (rebuilt on 28 December 2026 from the same placement), and by class at global route 1,970 of its 2,050
 serve the ingress inputs (``scripts/hold_classes_top.tcl``; release 1.0's flow: 456 of 578). The ingress
 minimum delay counts from the reference register of the top's mean arrival, whose clock path is derated
 early, while the slice pin's clock is derated late, and the two share no path in the timer (no
@@ -68,7 +68,7 @@ The global route stage now writes the distribution's guides itself (``flow/fmon_
 each net runs up and down on M7 at its wide rule in a gcell column of its own, the middle, quarter and
 pair levels side by side east of the strip's straps and the root, spine, feed and lift west of them, and
 reaches a pin in another column along that pin's row on M6. A first trial of the guides on top-clock-2's
-global route (columns written by hand) put the slice pins within 7.3 ps of each other at FF, with the
+global route (with fixed column numbers in a scratch script) put the slice pins within 7.3 ps of each other at FF, with the
 upper quarter point still 2.5 ps after the lower one. The flow's own run, top-clock-3 (commit 07d8db8,
 ``make top-global-route`` then ``make top-clock-alone``), routed the clock nets alone from the stage's
 database with 0 markers and extracted them (06:22 to 06:37 UTC, beside the full detailed route):
@@ -125,8 +125,8 @@ with the parasitics of the clock nets routed alone, sets every chain once agains
 the hops kept and the small buffers counted from their own extracted step, legalizes only the new cells,
 routes their nets incrementally and writes the distribution's guides again. On top-clock-3 it changed all
 nine chains (60 cells built again; the north region's from 5 to 7 small buffers, the links' from 5 to 6
-or 7) in about a minute. The clock nets of its database, routed alone once more (0 markers) and
-extracted, gave:
+or 7) in about a minute. The clock nets of its database, routed alone once more by the clock-alone
+scripts in a scratch folder (0 markers) and extracted, gave:
 
 .. list-table:: After the chains were set on the clock's own routes (top-clock-3, ps)
    :header-rows: 1
@@ -155,7 +155,7 @@ On the clock's own routes the slices' flops now lie within the specification's b
 10 ps at SS of the north region, and the insertion is 25% lower at FF and 27% lower at SS than release
 1.0's. These are figures before the signal nets are routed, without their coupling on the channels' M6
 runs and the chains' short nets, which the hold fix's flavour step and the final report must show. That
-stage was run by hand in this session (the same session that the make target runs); ``make top-route``
+stage was run outside make, with the same script that the make target runs; ``make top-route``
 now routes the database that it writes.
 
 Full detailed route
@@ -164,7 +164,7 @@ Full detailed route
 The detailed route of top-clock-3's global route before the chain stage (commit 07d8db8, started 06:16
 UTC beside the other runs, database written 07:03) routed the whole top with the distribution on its own
 guides: 0 markers and no open net (``FIGURE routing violations 0, nets without wires 0``). Extracted in a
-session of its own and reported as the clock-alone report does (by hand, on that database), it gave:
+session of its own and reported by the clock-alone report's script on that database, it gave:
 
 .. list-table:: Clock nets alone against the full route, top-clock-3 before the chain stage (ps, FF)
    :header-rows: 1
