@@ -57,8 +57,14 @@ proc set_chain {head hops delays} {
   lassign [chain_counts $head] old_hops old_delays
   if {$old_hops == $hops && $old_delays == $delays} return
 
-  # with the same hops only the small buffers are built again, so that the hops' wires stay
-  set first [expr {$old_hops == $hops ? $hops : 0}]
+  # With the same hops only small buffers are added or taken away, at the head's end of the chain,
+  # so that the hops' wires and the tap's stay and on a routed database only short nets at the head
+  # change. Otherwise the whole chain is built again.
+  if {$old_hops == $hops} {
+    set first [expr {$hops + min($old_delays, $delays)}]
+  } else {
+    set first 0
+  }
   if {[llength $elements] > $first} {
     set tap [[[lindex $elements $first] findITerm A] getNet]
   } else {
