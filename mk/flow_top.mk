@@ -179,13 +179,37 @@ $(TOP_FLOW)/5_1_clock_chains.odb: $(TOP_FLOW)/5_1_clock_chains.inputs
 top-clock-chains: $(TOP_FLOW)/5_1_clock_chains.odb
 top-route: $(TOP_FLOW)/5_2_detail_route.odb
 
+# The slices' views corrected pin by pin to flat timing (slice_calibration.tcl), on a stage's netlist
+# and extracted parasitics with the slice's final netlist and parasitics: both corners side by side,
+# each in runs of its own with 4 threads. $(1) is the stage, $(2) the log's name.
+SLICE_NETLIST ?= build/flow/fmon_slice/6_final.v
+SLICE_SPEF ?= build/flow/fmon_slice/6_final.spef
+CALIBRATION_FILES := flow/fmon_top/slice_calibration.tcl flow/fmon_top/slice_sdf.tcl flow/fmon_top/write_netlist.tcl
+
+define top_calibration
+	@mkdir -p $(TOP_FLOW)/logs
+	rm -rf $(TOP_FLOW)/calibration/$(1)
+	pids=; for corner in slow fast; do \
+	  env PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) ASAP7_USE_VT="$(TOP_VT)" CALIBRATION_CORNER=$$corner \
+	    CALIBRATION_DIR=$(CURDIR)/$(TOP_FLOW)/calibration/$(1) TOP_NETLIST=$(CURDIR)/$(TOP_FLOW)/$(1).v \
+	    TOP_SPEF=$(CURDIR)/$(TOP_FLOW)/$(1).spef SLICE_NETLIST=$(CURDIR)/$(SLICE_NETLIST) SLICE_SPEF=$(CURDIR)/$(SLICE_SPEF) \
+	    SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) sta -no_init -no_splash -exit flow/fmon_top/slice_calibration.tcl \
+	    > $(TOP_FLOW)/logs/$(2)_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed != 0 ]; then tail -n 15 $(TOP_FLOW)/logs/$(2)_slow.log $(TOP_FLOW)/logs/$(2)_fast.log; exit 1; fi
+endef
+
 # hold repaired on the extracted routes: only the new buffers are placed and only their nets routed
 $(TOP_FLOW)/5_4_hold_fix.inputs: $(TOP_FLOW)/5_2_detail_route.odb flow/fmon_top/hold_fix.tcl flow/fmon_top/route_layers.tcl flow/fmon_top/extract.tcl flow/fmon_top/clock_report.tcl \
-    flow/fmon_top/clock_balance.tcl flow/fmon_top/chain_fix.tcl flow/fmon_top/slice_derate.tcl $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
+    flow/fmon_top/clock_balance.tcl flow/fmon_top/chain_fix.tcl $(CALIBRATION_FILES) $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
 	$(top_inputs_hash)
 
 $(TOP_FLOW)/5_4_hold_fix.odb: $(TOP_FLOW)/5_4_hold_fix.inputs
 	$(call top_session,flow/fmon_top/extract.tcl,5_4_extract,EXTRACT_STAGE=5_2_detail_route)
+	$(call top_session,flow/fmon_top/write_netlist.tcl,5_4_netlist,NETLIST_STAGE=5_2_detail_route)
+	$(call top_calibration,5_2_detail_route,5_4_calibration)
 	$(call top_session,flow/fmon_top/hold_fix.tcl,5_4_hold_fix)
 
 top-hold-fix: $(TOP_FLOW)/5_4_hold_fix.odb
@@ -200,7 +224,7 @@ $(TOP_FLOW)/5_5_slew_fix.odb: $(TOP_FLOW)/5_5_slew_fix.inputs
 	$(call top_session,flow/fmon_top/slew_fix.tcl,5_5_slew_fix)
 
 # final database, DEF, netlist and parasitics, then the reports of both modes with extracted parasitics
-$(TOP_FLOW)/6_final.inputs: $(TOP_FLOW)/5_5_slew_fix.odb flow/fmon_top/finish.tcl flow/fmon_top/hold_swap.tcl flow/fmon_top/slice_derate.tcl \
+$(TOP_FLOW)/6_final.inputs: $(TOP_FLOW)/5_5_slew_fix.odb flow/fmon_top/finish.tcl flow/fmon_top/hold_swap.tcl $(CALIBRATION_FILES) \
     flow/fmon_top/final_report.tcl \
     flow/fmon_top/figures.tcl flow/fmon_top/clock_report.tcl flow/fmon_top/clock_balance.tcl flow/fmon_top/chain_fix.tcl \
     flow/fmon_top/tracks.tcl flow/fmon_top/image.py $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
@@ -208,6 +232,7 @@ $(TOP_FLOW)/6_final.inputs: $(TOP_FLOW)/5_5_slew_fix.odb flow/fmon_top/finish.tc
 
 $(TOP_FLOW)/6_final.odb: $(TOP_FLOW)/6_final.inputs
 	$(call top_session,flow/fmon_top/finish.tcl,6_1_finish)
+	$(call top_calibration,6_final,6_1_calibration)
 	$(call top_session,flow/fmon_top/hold_swap.tcl,6_1_hold_swap)
 	$(call top_session,flow/fmon_top/final_report.tcl,6_2_report_func,REPORT_MODE=func)
 	$(call top_session,flow/fmon_top/final_report.tcl,6_2_report_shift,REPORT_MODE=shift)

@@ -161,12 +161,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_slice_clocks
 
-# Setup at the slow corner, with a small margin for the routed wires. Hold in func mode is left to
-# the hold fix on the extracted routes (hold_fix.tcl): this estimate takes the distribution's wide M7
-# runs as M5 at the single width and puts the slice pins about 170 ps late at FF (381.6 ps against
-# about 212 ps extracted in top-clock-3), so a repair here buffered about 2,000 slice inputs that the
-# routed timing does not need. Shift mode's short scan paths are repaired in shift_hold.tcl.
+# setup at the slow corner, hold at both, with small margins for the routed wires
 repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 5
 join_groups
 detailed_placement
 # No optimize_mirroring: at the top it settles a stack of repeaters on one north-south net, whose

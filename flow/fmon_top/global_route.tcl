@@ -74,8 +74,7 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
-# Hold in func mode waits for the extracted routes (hold_fix.tcl), since the router's estimate still
-# reads the distribution as default-width wire on the layers of its own guides (cts.tcl).
+repair_timing -hold -hold_margin 5
 global_route -start_incremental
 join_groups
 detailed_placement

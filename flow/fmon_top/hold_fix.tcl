@@ -3,7 +3,7 @@ source [file dirname [info script]]/route_layers.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/clock_balance.tcl
 source [file dirname [info script]]/chain_fix.tcl
-source [file dirname [info script]]/slice_derate.tcl
+source [file dirname [info script]]/slice_sdf.tcl
 set ::clock_tree_built 1
 read_db $flow_out/5_2_detail_route.odb
 set block [ord::get_db_block]
@@ -22,19 +22,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $flow_out/5_2_detail_route.spef
 }
 read_constraints func
-derate_slice_views
+# the slices' views corrected pin by pin to flat timing on these routes (slice_sdf.tcl)
+read_slice_calibration $flow_out/calibration/5_2_detail_route
 report_slice_clocks
 
-# the last picoseconds of the chains by flavour alone, which moves no wire
-puts "FIGURE chain cells swapped: [trim_flavours]"
-report_branches
-puts "routed, before the hold fix"
-report_worst_slack -max
-report_worst_slack -min
-report_tns -min
-report_slice_clocks
-
-# what stands now, to find the cells and nets that the fix touches
+# what stands now, to find the cells and nets that the chains and the fix touch
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -52,15 +44,43 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [net_pins $net]
 }
 
-# Hold is repaired on the extracted routes with a margin of 10 ps, for the few picoseconds that the
-# touched routes take, with the slices' views derated as flat timing reads them (slice_derate.tcl).
-# Only the new buffers are legalized: every cell that stood before is locked, so that no other net
-# loses its wires.
+# The chains were set on the clock nets routed alone (5_1_clock_chains), which do not see the signal
+# nets' coupling: in top-clock-3 the north region's own tree came 18.2 ps later at FF in the full route
+# than with the clock nets alone, while the slice pins and the links moved by 1 to 2 ps. So the chains
+# are set once more on this extraction. With their hops kept, a chain only gains or loses small buffers
+# at its head's end (clock_balance.tcl), so only short nets at the head are routed again below, with
+# the hold buffers' nets. The flavours then take the last picoseconds, which moves no wire.
+puts "routed, before the chains are set on the full route"
+report_branches
+# the chains' nets and the hold buffers' get their guides from one incremental route, with the
+# layers and capacities of the global route (route_layers.tcl); fill goes out first and comes back
+# after the legalization
 remove_fillers
-
-# the layers and capacities of the global route (route_layers.tcl)
 global_route_layers
 global_route -start_incremental
+set chain_cells_before 0
+foreach branch $branches {
+  incr chain_cells_before [llength [chain_elements $branch]]
+}
+set ::new_clock_cells {}
+balance_chains 1 {} {}
+set chain_cells_after 0
+foreach branch $branches {
+  incr chain_cells_after [llength [chain_elements $branch]]
+}
+puts "FIGURE chains on the full route: [llength $::new_clock_cells] cells added, chain cells $chain_cells_before before and $chain_cells_after after"
+puts "FIGURE chain cells swapped: [trim_flavours]"
+report_branches
+puts "routed, before the hold fix"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+report_slice_clocks
+
+# Hold is repaired on the extracted routes with a margin of 10 ps, for the few picoseconds that the
+# touched routes take, with the slices' views as flat timing reads them. This is the only hold repair
+# in func mode (cts.tcl). Only the new buffers and chain cells are legalized: every cell that stood
+# before is locked, so that no other net loses its wires.
 repair_timing -hold -hold_margin 10 -verbose
 set added {}
 foreach inst [$block getInsts] {
@@ -141,7 +161,7 @@ foreach net [$block getNets] {
 set drc [open $reports/route_drc.rpt]
 set violations [regexp -all {violation type} [read $drc]]
 close $drc
-puts "FIGURE hold fix: [llength $added] buffers added, [llength [lsort -unique $rerouted]] nets routed again"
+puts "FIGURE hold fix: [expr {[llength $added] - [llength $::new_clock_cells]}] buffers added, [llength [lsort -unique $rerouted]] nets routed again"
 puts "FIGURE routing violations after the hold fix $violations, nets without wires [llength $unrouted]"
 if {$violations || [llength $unrouted]} {
   write_db $flow_out/5_4_hold_fix.failed.odb

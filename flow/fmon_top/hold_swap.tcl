@@ -2,21 +2,21 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/clock_balance.tcl
 source [file dirname [info script]]/chain_fix.tcl
-source [file dirname [info script]]/slice_derate.tcl
+source [file dirname [info script]]/slice_sdf.tcl
 load_clocked $flow_out/6_final.odb $flow_out/6_final.spef
 set block [ord::get_db_block]
 
-# The stages after the clock fix route only their own nets, but those pass beside the trunk, whose
-# coupling changed by 6 fF in top-route-4 and moved every slice by 8 ps. So the chains are set once
-# more by flavour on the final routes, before any data cell is swapped.
+# The stages after the hold fix route only their own nets, some beside the clock's, so the chains
+# are set once more by flavour on the final routes, before any data cell is swapped.
 report_slice_clocks
 puts "FIGURE chain cells swapped on the final routes: [trim_flavours]"
 report_branches
 report_slice_clocks
 
-# Hold by threshold voltage, with extracted parasitics and the slices' views derated as flat timing
-# reads them (slice_derate.tcl)
-derate_slice_views
+# Hold by threshold voltage, with extracted parasitics and the slices' views corrected pin by pin to
+# flat timing on the final routes (slice_sdf.tcl). A flavour swap moves no wire of the top and no
+# pin of a slice, so the correction holds through the swaps.
+read_slice_calibration $flow_out/calibration/6_final
 # A cell of another flavour has the same outline and pins, and differs only in its implant layers,
 # so the wires and the parasitics stay as they are. On a path that misses hold, the cells are
 # slowed one flavour at a time (SLVT to LVT, LVT to RVT) from the endpoint back, until hold has 3 ps
