@@ -392,8 +392,8 @@ four faults below.
      - The distribution's runs in the strip are 0.16 um wide on M7, and every other layer keeps the
        default rule. The same width on M6 stopped the global router (GRT-0228), since the channel runs
        cross the M2 to M7 via stacks under every supply strap.
-     - open: no routed top with the rule has been through DRC yet; the clock nets routed alone on it
-       gave 0 router markers (top-clock-3)
+     - top-clock-4: the top routed with the rule passes sign-off's DRC (0 violations beyond a stock
+       block's) and LVS in run fmon_top (SIGNOFF PASS)
    * - K2
      - The plan's reasoning for the 5 ps bound left out on-chip variation, which takes more than the bound
        from hold on every boundary class. An ingress input at FF has about 12 ps of data path against 8 ps
@@ -402,7 +402,8 @@ four faults below.
      - medium
      - The specification now tables the variation by boundary class and says that the hold repair covers
        it, not the bound. The repair times the slices as flat timing reads them.
-     - open: the hold fix of a top with the new distribution has not run yet
+     - top-clock-4: the hold fix with the slice views corrected pin by pin to flat timing; flat timing
+       (flat-5) passes with hold +6.2 ps at FF in both modes
    * - K3
      - The upper half of the west strip carries four clock wires that the lower half does not (the spine,
        the north region's feed and lift, the root's run). Routed beside the tree's upper arms at the
@@ -416,7 +417,9 @@ four faults below.
        lower one).
      - top-clock-3, clock nets routed alone and extracted: quarter and pair points within 0.2 ps, slice
        pins within 4.2 ps at FF and 4.8 ps at SS; with the chains set on those routes, the slices' flops
-       -0.3 to +3.8 ps from the north region at FF; the full detailed route not yet judged
+       -0.3 to +3.8 ps from the north region at FF; top-clock-4's final routes: slice pins within 3.5
+       ps at FF, slices' flops -4.6 to -1.1 ps from the north region at FF (the links, whose chains scale
+       otherwise, -6.8 to -2.1 ps)
    * - K4
      - The plan said that the flat check measures the port registers against a 5% window, while the bound
        is 5 ps at FF and 10 ps at SS on each slice's pin arrival plus its view's mean tree. A slice that

@@ -69,9 +69,13 @@ No abstract or timing model of ``fmon_top`` itself is written. The chip times th
 netlist and SPEF with the slice's Liberty views, and the top's timing reports are made that way, so the
 slices enter them only through their views. Note that the views carry none of the slice's derates, so hold
 on paths across a slice's edge reads 7 to 34 ps better through them than through both netlists. The top's
-hold repair therefore timed the views with derates (early 0.87 on their arcs and 1.27 on their hold
-checks) that make no slice pin read better than flat, and a chip team that times the block through the
-views should apply the same derates to the ``fmon_slice`` instances, or time the hierarchy flat. Timing of
+hold repair of release 1.0 therefore timed the views with derates (early 0.87 on their arcs and 1.27 on
+their hold checks) that make no slice pin read better than flat, and a chip team that times the block
+through the views should apply the same derates to the ``fmon_slice`` instances, or time the hierarchy
+flat. The flow after release 1.0 corrects the views pin by pin instead, with SDF increments on each slice
+input's hold check and each output's minimum clock-to-output arc computed from flat timing of the routed
+stage at FF and SS (``flow/fmon_top/slice_calibration.tcl``); those increments hold for one top layout
+only and are not part of the hand-off set. Timing of
 the whole hierarchy is the project's flat check. In release-1 it passes on both revisions in both modes
 at every corner, with hold in ``func`` of +3.9 ps at FF and +14.5 ps at SS in each, and in ``shift`` of
 +2.5 ps (base) and +2.2 ps (retransmission) at FF (*Ailanthus-FMON flat timing and port-register clocks*).
@@ -233,6 +237,33 @@ At TT the mean arrival is 558.0 ps for ``clk`` and 72.4 ps for ``hclk`` (sign-of
 fmon_top_eco in release-1). The ECO top has the same tree, and the ECO slice's views move the slices' flops by at
 most 0.2 ps.
 
+The top's flow after release 1.0 distributes ``clk`` through a tree symmetric along the stack (*Ailanthus-FMON
+specification*, Clocking), entering at the same pin. Built to GDS and signed off in run top-clock-4 (*fmon_top
+clock distribution runs*), not yet released, its final report gives:
+
+.. list-table:: Clock insertion delay of ``fmon_top`` with the symmetric tree (top-clock-4 final report)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - from the top's pin to
+     - SS
+     - FF
+   * - the top's own ``clk`` registers
+     - 537.2 to 551.2 ps, mean 543.4 ps
+     - 353.6 to 367.2 ps, mean 361.4 ps
+   * - the eight slice ``clk`` pins
+     - 308.8 to 312.9 ps
+     - 218.0 to 221.5 ps
+   * - the slices' flops, from the north region's flops
+     - 0.0 to +4.1 ps
+     - -4.6 to -1.1 ps
+   * - the links' registers, from the north region's flops
+     - +2.5 to +5.8 ps
+     - -6.8 to -2.1 ps
+   * - the ``hclk`` registers
+     - 92.2 to 103.6 ps, mean 99.6 ps
+     - 51.6 to 59.5 ps, mean 57.1 ps
+
 .. list-table:: ``clk`` pin of ``fmon_slice`` (Liberty views of the base slice)
    :header-rows: 1
    :widths: 28 24 24 24
@@ -294,7 +325,8 @@ Port budgets
 The budgets count from the mean clock arrival at the top's registers, not from the edge at the ``clk`` or
 ``hclk`` pin. A chip register that launches into the block or captures from it should therefore be clocked
 at about the block's mean insertion delay (714.7 ps at SS and 466.0 ps at FF for ``clk``, in both
-revisions), or the difference comes out of the budget. Every input is driven by ``BUFx2_ASAP7_75t_R``
+revisions of release 1.0; 543.4 ps and 361.4 ps with the symmetric tree of top-clock-4), or the difference
+comes out of the budget. Every input is driven by ``BUFx2_ASAP7_75t_R``
 and every output is loaded with 5 fF in the constraints, and every minimum delay is 0.
 
 .. list-table:: Port budgets of ``fmon_top``

@@ -1219,9 +1219,11 @@ together.
      - 15.0 / 23.8 ps
 
 In the top's own runs a slice's tree is the view's underated arc, so half of the first class and the slice's
-part of the port classes are seen only in flat timing. The hold repair therefore times the slice views with
-derates measured against flat timing, an early derate of 0.87 on their output arcs and 1.27 on their hold
-checks, set by the worst pin. The links and their slices carry most of the boundary's nets,
+part of the port classes are seen only in flat timing. The hold repair therefore times the slice views
+corrected pin by pin to flat timing: on the routed stage's netlist and parasitics, each slice input's hold
+check and each output's minimum clock-to-output arc get the increment that makes the top read that pin as
+the flat hierarchy does, at FF and at SS (release 1.0 used one early derate for all pins, 0.87 on the
+output arcs and 1.27 on the hold checks, set by the worst pin). The links and their slices carry most of the boundary's nets,
 and their cost is set by the slice's tree and the link's chain, not by the distribution, so the lower
 insertion helps the north region's paths and the ports but not those.
 
@@ -1240,9 +1242,14 @@ those routes, the slices' flops lie -0.3 to +3.8 ps from the mean of the top's r
 714.7 ps for the trunk of release 1.0 (clean-3). These figures come before the signal nets are routed. In
 the full detailed route the slice pins stay within 3.9 ps at FF, but the north region's own tree comes
 18.2 ps later than with the clock nets alone, because its flops sit among the region's signal wiring, so
-the region's chain must be set with that coupling counted. The top built with this distribution has not
-yet been routed to the end and signed off. Until then release
-1.0's figures stand for the design (*Clean builds (make signoff)*, Attempt 3).
+the hold fix sets the chains once more on the full route's extraction before it repairs. In the top built
+to GDS with this distribution (top-clock-4, *fmon_top clock distribution runs*), the final report on the
+extracted routes puts the slice pins at 218.0 to 221.5 ps at FF and 308.8 to 312.9 ps at SS, the slices'
+flops -4.6 to -1.1 ps from the north region's at FF and 0.0 to +4.1 ps at SS, within the bounds, and the
+mean of the top's registers at 361.4 ps at FF and 543.4 ps at SS, 22% and 24% below release 1.0's. Flat
+timing puts every slice's port registers within 15.8 ps of the mean of all registers at SS and 12.2 ps
+at FF. Release 1.0's figures stand for the released design (*Clean builds (make signoff)*, Attempt 3)
+until a release is made with this distribution.
 
 Power
 =====

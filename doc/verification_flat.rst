@@ -647,3 +647,34 @@ at every corner.
 
 The worst setup path at SS runs from ``ingress4_tvalid`` into slice 4 in both. The base check's fault run
 ran in the same make and each of its cases failed as it must.
+
+Run flat-5, on 28 December 2026 at 16:48 (``make check-flat``, in the same make as the other own scripts) and
+17:05 (``make check-flat-eco``), read the final files of top-clock-4, the top with the tree symmetric along
+the stack, whose hold fix and final flavour step time the slices with their views corrected pin by pin to
+flat timing (*fmon_top clock distribution runs*, run top-clock-4), with slice-route-8's files and, for the
+retransmission revision, slice-eco-2's. Both pass in both modes at every corner.
+
+.. list-table:: flat-5, flat hierarchy (ps)
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - check
+     - base (``make check-flat``)
+     - retransmission (``make check-flat-eco``)
+   * - setup in func at SS, TT, FF
+     - +79.4, +218.4, +301.0
+     - +82.4, +218.6, +301.6
+   * - hold in func at SS, TT, FF
+     - +28.3, +14.9, +6.2
+     - +28.3, +14.8, +5.6
+   * - hold in shift at SS, TT, FF
+     - +28.3, +14.9, +6.2
+     - +28.3, +14.8, +5.6
+   * - farthest slice's port registers from the mean at SS
+     - 15.8 (slice 2)
+     - 15.8 (slice 2)
+
+The worst setup path at SS is now the scan input ``scan_in[4]`` into slice 0's ``u_decision.event_packet``
+(SI), which func mode times as well, and the worst hold path at FF lies inside each slice (a flow table
+write-data register into its SRAM, +6.2 ps), not across a slice's edge. The base check's fault run ran in
+the same make and each of its cases failed as it must.

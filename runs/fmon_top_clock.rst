@@ -199,24 +199,291 @@ coupling of its own tree counted, on the full route's extraction (its cells stan
 and only their short nets would be routed again) or against a measured allowance. The links' chains are
 not affected.
 
-Not yet run
------------
+Run top-clock-4: the new top to GDS
+-----------------------------------
 
-- The detailed route with the signal nets on the chained database, and the correction of the north
-  region's chain described above.
-- The hold fix, the slew fix and the final stage of the new top, every sign-off run of it, flat timing,
-  the hold buffers by class after the hold fix, and the before-and-after table of hold buffers, own
-  cells, own cell area and power against release 1.0. For that table's first column, release 1.0's flow
-  was rebuilt in a copy of commit 70ce1ea beside these runs; it was stopped in its second clock-fix round
-  to free the machine, so its hold buffers by class are known at global route only (578, of which 456
-  serve the ingress inputs).
-- The hold fix against flat timing per pin in place of the views' two derates. The script that makes
-  the per-pin correction (``flow/fmon_top/slice_calibration.tcl``) is written: for one corner it times
-  the flat hierarchy and the top on its views, and writes SDF increments on the slices' hold checks and
-  minimum clock-to-output arcs, then checks that the top with them reads every calibrated pin as flat
-  timing does. On the full route above it calibrated 2,595 inputs and 4,792 outputs at FF (hold
-  increments -4.6 to +20.6 ps, median +4.4) and 2,540 and 4,792 at SS (+6.5 to +35.7, median +9.2), with
-  worst residuals of 0.05 and 0.08 ps against its 0.5 ps limit, and it failed, as it must, on an SDF with
-  one increment changed by 1 ps (residual -0.95 ps). The increments must be read after a full timing
-  update and in place of ``derate_slice_views``, and they are frozen at their read-time values while the
-  repair changes a pin's load or slew. The hold fix does not use it yet.
+Run top-clock-4 took the new distribution through every stage of the top's flow at commit 0fde0a6, on
+the placement and tree of top-clock-3 (the clock nets routed alone gave the same figures to the tenth of a
+picosecond): ``make top-route`` from 08:58 to 10:22 UTC (5,047 s, beside the hold fix's trial below and the
+slice's sign-off run) and ``make top-final`` from 14:33 to 16:05 UTC (5,530 s, beside the retransmission
+slice's sign-off run for its first 12 minutes), 8 threads each. Two changes of that commit came from the
+previous section: a chain with the same hops gains or loses small buffers at its head's end only, so that
+on a routed database only short nets at the head change; and the hold fix sets the chains once more on the
+full route's extraction before it repairs, and times the slices with their views calibrated pin by pin to
+flat timing (``flow/fmon_top/slice_calibration.tcl`` at both corners side by side, read by
+``flow/fmon_top/slice_sdf.tcl``) in place of the two view derates of release 1.0.
+
+.. list-table:: Stages of top-clock-4 (8 threads)
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - stage
+     - minutes
+     - result
+   * - tree (``4_1_cts``)
+     - 4.2
+     - 2,094 hold buffers (1,935 endpoints) in the func-mode repair on the placement's estimate
+   * - shift-mode hold (``4_2``)
+     - 1.6
+     - none added (worst +5.0 ps)
+   * - global route
+     - 16.6
+     - 0 overflow; 853 more hold buffers; setup +31.4 ps, hold -1.9 ps on the route's estimate
+   * - clock nets routed alone, extracted and reported
+     - 12.7
+     - slice pins 209.9 to 214.1 ps at FF, as in top-clock-3
+   * - chain stage
+     - 1.2
+     - 15 cells added
+   * - detailed route
+     - 47.6
+     - 0 markers, no net without wires
+   * - extraction, netlist, calibration at both corners
+     - 4
+     - 2,593 slice inputs annotated at FF and 2,540 at SS
+   * - hold fix
+     - 40
+     - chains set on the full route: the north region's from 7 to 6 small buffers, 11 chain cells swapped by
+       flavour, 0 added; then setup +114.1 ps, hold -2.6 ps; 337 hold buffers for 336 endpoints, 675 nets
+       routed again, 0 markers
+   * - slew fix
+     - 36
+     - 4 buffers, 1 cell resized, 8 nets routed again, 0 markers; the router's sweep of the whole die after
+       the incremental route takes nearly all of it
+   * - finish, calibration of the final routes, flavour step, reports, GDS
+     - 13
+     - no chain cell swapped on the final routes
+
+The chain stage had set the chains on the clock nets routed alone, so on the full route the north region's
+flops came 13 to 17 ps after the slices' at FF (374.0 ps against 357.2 to 360.3 ps), as the previous
+section foresaw. The hold fix's first step set them again on the full route's extraction: the region's chain
+lost one small buffer at its head, the links' chains were trimmed by flavour, and the region's flops moved
+to 361.9 ps at FF and 543.0 ps at SS, with no cell added. A trial of the same stage (in build/exp/holdtest,
+on top-clock-3's full route before the chain stage, with its own calibration) had added 13 chain cells and
+120 hold buffers and routed 262 nets again with 0 markers.
+
+.. list-table:: Final report of top-clock-4 against release 1.0 (clean-3), extracted routes
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - quantity
+     - release 1.0 (clean-3)
+     - top-clock-4
+   * - mean of the top's registers, FF / SS (ps)
+     - 466.0 / 714.7
+     - 361.4 / 543.4
+   * - slices' flops from the north region's, FF (ps)
+     - -4.8 to +6.3
+     - -4.6 to -1.1
+   * - slices' flops from the north region's, SS (ps)
+     - -5.0 to +6.4
+     - 0.0 to +4.1
+   * - slice pins, FF / SS (ps)
+     - 322.1 to 333.2 / 475.4 to 486.8
+     - 218.0 to 221.5 / 308.8 to 312.9
+   * - setup at SS, ``clk`` (ps)
+     - +126.6
+     - +113.0
+   * - hold in func at FF / SS (ps)
+     - +3.9 / +14.5
+     - +9.8 / +29.7
+   * - hold in shift at FF (ps)
+     - +0.9
+     - +9.8
+   * - ``hclk`` setup at SS (ps)
+     - +727.9
+     - +731.7
+
+Hold buffers by class
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/hold_classes_top.tcl`` traces each hold buffer of a database back through buffers to the port,
+slice pin or cell that drives it and forward to what it reaches. Release 1.0's columns come from its flow
+rebuilt from commit 70ce1ea beside these runs (its hold fix added 6,190 buffers, as in clean-2); the
+counts are of the buffers that each database holds, so a later stage includes the earlier ones.
+
+.. list-table:: Hold buffers of the top by the boundary that they serve
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - class
+     - 1.0, global route
+     - 1.0, after hold fix
+     - top-clock-4, tree
+     - top-clock-4, global route
+     - top-clock-4, after hold fix
+     - change
+   * - ingress inputs to a slice
+     - 456
+     - 6,215
+     - 1,970
+     - 2,802
+     - 3,030
+     - -3,185
+   * - scan hops
+     - 28
+     - 145
+     - 20
+     - 22
+     - 126
+     - -19
+   * - credit inputs
+     - 5
+     - 26
+     - 8
+     - 16
+     - 16
+     - -10
+   * - other inputs
+     - 6
+     - 7
+     - 6
+     - 6
+     - 6
+     - -1
+   * - link to slice
+     - 0
+     - 2
+     - 0
+     - 0
+     - 0
+     - -2
+   * - slice to link
+     - 27
+     - 181
+     - 0
+     - 0
+     - 0
+     - -181
+   * - link to north region
+     - 21
+     - 22
+     - 15
+     - 15
+     - 15
+     - -7
+   * - north region to link
+     - 11
+     - 13
+     - 10
+     - 10
+     - 10
+     - -3
+   * - inside the north region
+     - 24
+     - 61
+     - 18
+     - 19
+     - 19
+     - -42
+   * - all
+     - 578
+     - 6,672
+     - 2,047
+     - 2,890
+     - 3,222
+     - -3,450
+
+The calibrated hold fix added 337 buffers where release 1.0's derated one added 6,190, and none between a
+slice and its link, where the single derate, set by the worst pin, had put 181. Most of the ingress
+buffers now come from the tree and global route stages, whose estimates read the distribution on M5 at
+the default width and put the slice pins about 160 ps late at FF (380.2 ps at the tree stage against
+220.3 ps extracted). On the final database with the calibrated views (build/exp/margin, one openroad
+session reading 6_final with its calibration), every one of the 2,320 slice ingress pins has a hold slack
+of 19.2 to 32.7 ps at its worst corner against the repair's margin of 10 ps: 1,597 pins with one hold
+buffer lie at 19.2 to 31.7 ps (median 23.2), 688 with two at 19.9 to 32.7 ps (median 28.8), and the 16
+pins without one at 26.6 to 31.7 ps. Most of the ingress buffers are therefore surplus on the extracted
+routes; how many could go was not measured. Two ways remain: give the early stages' estimate of the
+distribution its routed delay, or remove hold buffers by their slack on the full route's extraction at the
+start of the hold fix, before it repairs.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table:: The top against release 1.0
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - quantity
+     - release 1.0 (clean-3)
+     - top-clock-4
+     - change
+   * - hold buffers of the top (by class, above)
+     - 6,672
+     - 3,222
+     - -51.7%
+   * - own standard cells, routed (``scripts/cell_mix.py``)
+     - 37,199
+     - 33,500
+     - -9.9%
+   * - own cell area, taps and fill excluded (um2)
+     - 4,947.3
+     - 4,662.8
+     - -5.8%
+   * - power at the workload, TT (sign-off, mW)
+     - 653.05
+     - 651.78
+     - -0.2%
+   * - mean insertion of ``clk`` at the top's registers, SS / FF (ps)
+     - 714.7 / 466.0
+     - 543.4 / 361.4
+     - -24.0% / -22.4%
+   * - SLVT share of the top's own cells
+     - 7.0%
+     - 7.8%
+     -
+   * - the top's flow to GDS (minutes, 8 threads)
+     - 252 from detailed placement (clean-3, 03:51 to 08:03; detailed placement and tree 13 of them)
+     - 176 from the tree (84 in ``make top-route``, 92 in ``make top-final``)
+     - about -70
+
+The links and the north region
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's bound (Clocking) holds each link's registers as well as each slice's flops within 5 ps
+of the north region's at FF and 10 ps at SS. The flow sets each link's chain against its own slice and the
+north region's against the slices' mean, and the errors of the two add: at FF the links lie -6.8 to -2.1
+ps from the north region (link 2 at -6.8 ps and link 4 at -5.2 ps, beyond the bound), at SS +2.5 to +5.8
+ps. The slices are within it. The cause is in the corners: the north region's chain comes out 2.4 ps after
+the slices' mean at FF and 2.3 ps before it at SS, and a link's chain lies 1.0 to 3.0 ps before its slice
+at FF and 0.7 to 3.1 ps after it at SS, because the chains' hops and small buffers scale from FF to SS
+otherwise than the slices' own trees, which the views carry, and no choice of flavours makes them meet at
+both corners. A scratch trial on the final database (build/exp/linktrim, one openroad session, no
+wire moved, nothing written) gave the flavour step a cost that also holds each link to the north region's
+flops: it swapped one cell on links 2, 4 and 6 and put the links at -5.0 to -2.1 ps at FF and +4.6 to
++8.0 ps at SS, with link 2 at the bound and 8.0 ps after its own slice at SS. That only moves the miss, so
+the flow was not changed; the chains' make-up must match the slices' scaling from FF to SS, which is
+left for the next round.
+
+Sign-off of top-clock-4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On the databases of top-clock-4 and slice-route-8's slice (rebuilt from an empty ``build/`` on 28 December
+2026), in the development build:
+
+- fmon_top (``make signoff-top SIGNOFF_FLAGS=--record``, 8 jobs, 16:56 to 17:34 UTC): SIGNOFF PASS, 29
+  passed. Setup +112.9 ps at SS (``scan_in[4]`` into slice 0), hold +9.8 ps at FF in both modes
+  (``u_timestamp.epoch[7]`` into link 7), power 651.78 mW at the workload, static IR drop 0.80% on VDD and
+  0.75% on VSS, 0 DRC violations beyond a stock block's, LVS passes, 0 router markers, mutants 27/30 and
+  19/20 control. A first run of the same check without ``--record`` (16:10 to 16:51) failed only its record
+  item (cell area 4,662.8 um2 against the 4,947.3 recorded for release 1.0), so runs/signoff.csv was renewed.
+- fmon_top_eco (the frozen top around the retransmission slice, ``--record``, 4 jobs): ECO_TOP_RESULT
+- fmon_slice_eco (4 jobs, 14:35 to 14:47 UTC, signoff 1.6d): SIGNOFF OPEN, 29 passed, open: equiv, the
+  pending ``tool:`` row, tried again as the command's guide asks: still 30 of 4,758 registers' next states
+  undecided (``u_hash.lookup_set*``, ``u_hash.lookup_tag*``). ``make slice-eco-prove`` proves the 30 equal
+  by BDD (30 of 30) and its fault run fails as it must.
+- Own scripts (``make signoff-checks``, 16:32 to 16:58): all pass, each fault run failing as it must:
+  the slice's floorplan, four-state reset of both levels, scan shift through 11 chains of 44,099 flops,
+  the cell mix (top: 33,500 own cells, SLVT 7.8%; 8.5% of all 230,460 cells) and flat timing (flat-5 in
+  *Ailanthus-FMON flat timing and port-register clocks*: setup +79.4 ps at SS, hold +6.2 ps at FF; every
+  slice's port registers within 15.8 ps of the mean of all registers at SS). ``make check-flat-eco``
+  passes too (setup +82.4 ps at SS, hold +5.6 ps at FF).
+
+Not yet run
+~~~~~~~~~~~
+
+- A ``make signoff`` from an empty ``build/`` in a fresh clone on this flow, and so release 1.1. From the
+  stage times above and clean-3's, the top's flow is about 70 minutes shorter than release 1.0's; a full
+  run from empty is estimated at about 5 hours at the pinned thread counts, not measured.
+- The removal of the surplus ingress hold buffers, and the links' bound (above).
+- The slew fix spends 36 minutes in the router's sweep of the whole die for 8 nets; it was not shortened.
