@@ -467,7 +467,9 @@ On the databases of top-clock-4 and slice-route-8's slice (rebuilt from an empty
   0.75% on VSS, 0 DRC violations beyond a stock block's, LVS passes, 0 router markers, mutants 27/30 and
   19/20 control. A first run of the same check without ``--record`` (16:10 to 16:51) failed only its record
   item (cell area 4,662.8 um2 against the 4,947.3 recorded for release 1.0), so runs/signoff.csv was renewed.
-- fmon_top_eco (the frozen top around the retransmission slice, ``--record``, 4 jobs): ECO_TOP_RESULT
+- fmon_top_eco (the frozen top around the retransmission slice, ``--record``, 4 jobs, 16:57 to 18:13 UTC):
+  SIGNOFF OPEN, 29 passed, open: levels, which carries up the retransmission slice's pending ``tool:`` row
+  and nothing else, as in release 1.0. Setup +113.4 ps at SS, hold +9.8 ps at FF, 651.78 mW.
 - fmon_slice_eco (4 jobs, 14:35 to 14:47 UTC, signoff 1.6d): SIGNOFF OPEN, 29 passed, open: equiv, the
   pending ``tool:`` row, tried again as the command's guide asks: still 30 of 4,758 registers' next states
   undecided (``u_hash.lookup_set*``, ``u_hash.lookup_tag*``). ``make slice-eco-prove`` proves the 30 equal

@@ -47,17 +47,17 @@ fmon_top,timed_endpoints,44785
 fmon_top,wire_length_um,296643
 fmon_top_eco,bench_latency_cycles,10
 fmon_top_eco,bench_throughput_gbps,230.42
-fmon_top_eco,cell_area_um2,4947.3
+fmon_top_eco,cell_area_um2,4662.83
 fmon_top_eco,core_area_um2,125583
 fmon_top_eco,die_area_um2,125767
 fmon_top_eco,eco_top_changes,0
 fmon_top_eco,excepted_endpoints,970
 fmon_top_eco,exceptions,17
-fmon_top_eco,hold_slack_ns,0.000915
+fmon_top_eco,hold_slack_ns,0.009786
 fmon_top_eco,max_delays_ns,13.611
 fmon_top_eco,period_ns,1.111
-fmon_top_eco,power_mw,653.049
-fmon_top_eco,setup_slack_ns,0.12664
+fmon_top_eco,power_mw,651.777
+fmon_top_eco,setup_slack_ns,0.113377
 fmon_top_eco,synth_cells,21406
 fmon_top_eco,timed_endpoints,44785
-fmon_top_eco,wire_length_um,291924
+fmon_top_eco,wire_length_um,296643

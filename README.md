@@ -10,9 +10,10 @@ credit return, out-of-order ones are dropped and untracked ones pass.
 ![routed fmon_slice](runs/slice_routed.png)
 
 The routed slice (run slice-route-8, signed off): ingress west, the SRAM block in the middle, egress and
-client east (flops blue, buffers green, other logic orange, memories grey). The routed top of the clean build
-clean-2 (identical in clean-3), eight slices stacked under the north region, is in runs/top_routed.png, as its final report draws it
-(flow/fmon_top/figures.tcl and image.py).
+client east (flops blue, buffers green, other logic orange, memories grey). The routed top of run
+top-clock-4 (the tree symmetric along the stack, signed off and not yet released), eight slices stacked under
+the north region, is in runs/top_routed.png, as its final report draws it (flow/fmon_top/figures.tcl and
+image.py).
 
 ## Targets and results
 
@@ -30,8 +31,9 @@ has one. The RTL is frozen at commit 7c4c45a, with one change to the flow table'
 *RTL freeze* in the specification). The commits after 0965f7d up to 70ce1ea change records and documents, runs/signoff.csv
 (as release-1's `--record` renewed it), signoff/pending (one row of the project's own, under a key that
 `signoff` does not judge) and `make port-paths`, and no input of a flow stage. The commits after 70ce1ea
-replace the top's clock distribution on the way to release 1.1 (next section), and the table below keeps
-release 1.0's figures until a release on the new distribution replaces them.
+replace the top's clock distribution on the way to release 1.1 (next section); the top that they build is
+signed off in run top-clock-4 (SIGNOFF PASS, 28 December 2026), and the table below keeps release 1.0's
+figures until a release on the new distribution replaces them.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -56,11 +58,12 @@ release 1.0's figures until a release on the new distribution replaces them.
 
 The slice views that `write_timing_model` writes carry none of the slice's derates, so the top read hold
 across the slices' edges 7 to 34 ps better than flat timing did, which was flat-3's miss (hold -3.1 ps at
-FF and -4.0 ps at SS). The top's hold fix and its final flavour swaps now derate the views' output arcs
-(early 0.87) and hold checks (early 1.27), values measured so that no slice pin reads better at the top
-than flat (flow/fmon_top/slice_derate.tcl). That cost 5,816 hold buffers on the slices' inputs and left the
-top's setup and its clock distribution as they were; flat setup at SS fell from +109.6 to +97.9 ps
-(flat-4). In clean-3 every own script passes, the top's among them: scan shift through 11 chains of
+FF and -4.0 ps at SS). In release 1.0 the top's hold fix and its final flavour swaps derated the views'
+output arcs (early 0.87) and hold checks (early 1.27), values set by the worst pin so that no slice pin read
+better at the top than flat. That cost 5,816 hold buffers on the slices' inputs; flat setup at SS fell from
++109.6 to +97.9 ps (flat-4). The flow after 70ce1ea corrects the views pin by pin instead, with increments
+computed from flat timing of the routed stage at FF and SS (flow/fmon_top/slice_calibration.tcl, read by
+flow/fmon_top/slice_sdf.tcl); in top-clock-4 its hold fix added 337 buffers. In clean-3 every own script passes, the top's among them: scan shift through 11 chains of
 44,099 flops, the cell mix, four-state reset, flat timing, and the fault run of each. The records are
 runs/fmon_slice_route.rst, runs/fmon_top_route.rst (route 5), runs/fmon_slice_eco.rst,
 runs/clean_build.rst and doc/verification_flat.rst.
@@ -90,25 +93,30 @@ Open:
   passes. Both levels fail the release bars by rule, since nothing may be open in a release run
   (release_fmon_slice_eco and release_fmon_top_eco: SIGNOFF FAIL, failed: equiv and levels). These are
   the only items that fail, so `make release` ends with a failure.
-- The top's clock distribution misses the specification's own bound of 5 ps at FF: in clean-2 and clean-3
-  (identical) the slices lie from -4.8 to +6.3 ps at FF (slice 4 over by 1.3 ps) and from -5.0 to +6.4 ps
-  at SS (within 10 ps) of the north region's flops; top-route-5 had -11.6 to +5.7 and -8.1 to +18.7 ps.
-  Three attempts are recorded in runs/fmon_top_route.rst: chains set at global route (route 3: -52.8 to
-  -11.2 ps at FF), chains set again on the extracted routes (route 4: -11.6 to +5.4 ps) and a tree
-  symmetric along the stack (built through global route, its detailed route unfinished, not in the flow).
-  The bound was set for hold at the ports, which the hold repair with the slice derates now meets in flat
-  timing. The miss stands in signoff/pending as the project's own row `clock-distribution`.
-- The top's flow after 70ce1ea builds the new clock distribution, a tree symmetric along the stack
-  (runs/fmon_top_clock.rst), and has not yet been run to the end: `make signoff` on it, the hold fix and
-  every sign-off run of the top are still to come, and release 1.0's flow (commit 0965f7d) is the one
-  that signs off. Routed alone and extracted on its own guides, with its chains set once on those
-  routes (top-clock-3), the tree puts the slices' flops -0.3 to +3.8 ps from the north region at FF and
-  +1.8 to +6.3 ps at SS, and the top's registers at 349.0 ps at FF (524.8 ps at SS) against 466.0 ps
-  (714.7 ps) in release 1.0; these are figures before the signal nets are routed. The full detailed
-  route (0 markers, before the chain stage) keeps the slice pins within 3.9 ps at FF, but there the
-  north region's own tree is 18.2 ps later than with the clock nets alone, so the chain stage as it
-  stands would put the region about that far after the slices. Its tree stage added
-  2,094 hold buffers against 615 in release 1.0's flow, mostly on the ingress inputs.
+- The top's clock distribution misses the specification's own bound (each slice's flops and each link's
+  registers within 5 ps of the north region's flops at FF, 10 ps at SS). In release 1.0 (clean-2 and
+  clean-3, identical) the slices lie from -4.8 to +6.3 ps at FF (slice 4 over by 1.3 ps) and from -5.0 to
+  +6.4 ps at SS; earlier attempts are recorded in runs/fmon_top_route.rst. With the tree symmetric along
+  the stack (top-clock-4) the slices lie from -4.6 to -1.1 ps at FF and 0.0 to +4.1 ps at SS, within the
+  bound, but the links lie from -6.8 to -2.1 ps at FF (links 2 and 4 over by 1.8 and 0.2 ps) and +2.5 to
+  +5.8 ps at SS, because each link's chain is set against its own slice and the north region's against
+  the slices' mean, and the chains scale from FF to SS otherwise than the slices' trees. The port hold
+  that the bound protects is met in flat timing (+6.2 ps at FF). The miss stands in signoff/pending as
+  the project's own row `clock-distribution`.
+- Release 1.1 is not made. The top's flow after 70ce1ea, with the tree symmetric along the stack, the
+  chains set on the clock's own routes and again on the full route, and the hold fix against flat
+  timing per pin, was run to GDS once in the development build (top-clock-4, runs/fmon_top_clock.rst:
+  `make top-route` 84 min and `make top-final` 92 min at 8 threads) and signed off there: fmon_top
+  SIGNOFF PASS (29 passed), the retransmission top around it SIGNOFF OPEN on the slice's `tool:` row
+  alone, flat timing of both revisions passing in both modes at every corner (flat-5) and every own script
+  passing. Against release 1.0 it has 3,222 hold buffers
+  (6,672), 33,500 own cells (37,199), 4,662.8 um2 of own cell area (4,947.3) and 651.78 mW at the workload
+  (653.05), and the mean insertion of `clk` is 543.4 ps at SS and 361.4 ps at FF (714.7 and 466.0). A
+  `make signoff` from an empty `build/` in a fresh clone has not been run on this flow; release 1.0
+  (commit 0965f7d) stands until it has. About 3,000 of the ingress hold buffers are set at the tree and
+  global route stages, whose estimates read the distribution on M5 and put the slice pins about 160 ps
+  late at FF; on the final routes every ingress pin keeps 19.2 to 32.7 ps of hold slack against the
+  repair's 10 ps, so most of them are surplus (not yet measured how many).
 - Release-1 reused clean-3's databases, built from an empty `build/` by clean-3's own make, and ran every
   sign-off run, own script, hand-off and release run again on them. A single `make release` from empty
   (about 8 hours) has not been run to its end.
