@@ -455,6 +455,24 @@ flops: it swapped one cell on links 2, 4 and 6 and put the links at -5.0 to -2.1
 the flow was not changed; the chains' make-up must match the slices' scaling from FF to SS, which is
 left for the next round.
 
+Trial: surplus ingress buffers removed on the final routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch trial (build/exp/recover, not part of the flow; 8 threads, 18:44 to 19:17 UTC) measured how many
+of the ingress hold buffers could go. On the slew fix's database with the final extraction and the
+calibrated views, it read the worst hold path of each slice ingress pin at FF and at SS, took each hold
+buffer's delay from the path, and removed a buffer with one load where every pin that it serves kept 13
+ps (the fix's 10 ps and 3 ps for the routes) at both corners. 1,139 of the 3,030 qualified. Each one's
+load moved to its input net and the buffer and its output net were deleted (``remove_buffers`` inside an
+incremental global route stopped with ``[ERROR GRT-0703] No segment was found in the routing that connects
+to the pin position``), and the 1,139 nets were routed again as the hold fix does: 0 markers after the
+third pass (33 minutes). Extracted and timed flat (``scripts/flat_timing.py`` on the trial's netlist and
+parasitics), the top then passes in both modes at every corner with the same worst figures as flat-5
+(setup +79.2 ps at SS, hold +6.2 ps at FF, both inside the slices), and the 2,360 paths from the ingress
+ports keep 13.0 ps (median 20.4) of hold at FF and 49.9 ps at SS. So about 1,100 hold buffers, a third of
+the top's, are surplus on the extracted routes; a stage that removes them belongs at the start of the hold
+fix, or the early stages' estimate of the distribution must be corrected at its cause.
+
 Sign-off of top-clock-4
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -487,5 +505,5 @@ Not yet run
 - A ``make signoff`` from an empty ``build/`` in a fresh clone on this flow, and so release 1.1. From the
   stage times above and clean-3's, the top's flow is about 70 minutes shorter than release 1.0's; a full
   run from empty is estimated at about 5 hours at the pinned thread counts, not measured.
-- The removal of the surplus ingress hold buffers, and the links' bound (above).
+- The removal of the surplus ingress hold buffers in the flow (the trial above), and the links' bound.
 - The slew fix spends 36 minutes in the router's sweep of the whole die for 8 nets; it was not shortened.

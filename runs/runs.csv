@@ -28,3 +28,4 @@ release-1,2026-12-27,0965f7d,both,make release on clean-3's databases: fmon_slic
 top-clock-2,2026-12-28,07d8db8 without the guide step,fmon_top,global route; clock nets routed alone and extracted in a scratch run,60.9,0.0,-0.1,0,not routed,not read,tree symmetric along the stack on the global router's own guides: strip runs on M5 at the default width; slice pins 286.2 to 316.4 ps at FF (clock nets alone and extracted); upper quarter net 28.3 fF against 20.2 fF beside the spine; tree stage 2094 hold buffers (615 in release 1.0's flow)
 top-clock-3,2026-12-28,07d8db8 and the chain stage of the next commit,fmon_top,"global route, make top-clock-alone, the chain stage, the clock nets routed alone again; detailed route of the pre-chain database (0 markers)",31.4,0.0,-1.9,0,0,5344.6,"distribution guides written by the flow (M7 column of its own for each level); clock nets alone: slice pins 209.9 to 214.1 ps at FF; quarter and pair points within 0.2 ps; after the chain stage (60 cells) the slices' flops -0.3 to +3.8 ps from the north region at FF and +1.8 to +6.3 ps at SS; mean of the top's registers 349.0 ps at FF and 524.8 ps at SS (release 1.0: 466.0 and 714.7); full detailed route before the chain stage: slice pins 211.4 to 215.3 ps at FF, north region's tree 18.2 ps later than with the clock nets alone (its signal coupling), so the chain stage overshoots the region by about that"
 top-clock-4,2026-12-28,0fde0a6,fmon_top,"GDS; fmon_top SIGNOFF PASS (29 passed, --record); own scripts and flat-5 pass",112.9,0.0,9.8,0,0,4662.8,"tree symmetric along the stack through every stage (make top-route 84 min, make top-final 92 min at 8 threads); chains set again on the full route (north region 374.0 to 361.9 ps at FF); hold fix with the slice views calibrated per pin: 337 hold buffers (6190 in release 1.0); 3222 hold buffers in all (6672), 33500 own cells (37199), 651.78 mW (653.05); clk mean 543.4 ps SS and 361.4 ps FF (714.7 and 466.0); slices -4.6 to -1.1 ps from the north region at FF and 0.0 to +4.1 at SS (met); links -6.8 to -2.1 ps at FF (links 2 and 4 miss); every ingress pin 19.2 to 32.7 ps of hold slack (surplus early buffers)"
+recover-trial,2026-12-28,bacebbe,fmon_top,"scratch trial on top-clock-4 (build/exp/recover): hold buffers removed by slack, routed again, extracted, flat timing PASS",79.2,0.0,6.2,0,0,,"1139 of 3030 ingress hold buffers removed where every pin kept 13 ps at FF and SS; 1139 nets routed again, 0 markers; flat: setup +79.2 ps SS, hold +6.2 ps FF (inside the slices); ingress paths +13.0 ps FF (median 20.4) and +49.9 ps SS; figures are flat timing, not the top flow report"

@@ -116,7 +116,9 @@ Open:
   (commit 0965f7d) stands until it has. About 3,000 of the ingress hold buffers are set at the tree and
   global route stages, whose estimates read the distribution on M5 and put the slice pins about 160 ps
   late at FF; on the final routes every ingress pin keeps 19.2 to 32.7 ps of hold slack against the
-  repair's 10 ps, so most of them are surplus (not yet measured how many).
+  repair's 10 ps. A scratch trial removed 1,139 of them by their slack on the final routes (0 router
+  markers) and flat timing still passed with 13.0 ps of hold at FF on every ingress path
+  (runs/fmon_top_clock.rst); the flow does not yet remove them.
 - Release-1 reused clean-3's databases, built from an empty `build/` by clean-3's own make, and ran every
   sign-off run, own script, hand-off and release run again on them. A single `make release` from empty
   (about 8 hours) has not been run to its end.
