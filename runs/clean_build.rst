@@ -263,8 +263,8 @@ files; the GDS files differ in their date stamps only).
 make signoff had not printed its verdicts when it was stopped. The base revision's part of it ended at
 15:07:35, 5 h 40 min after the start: both levels SIGNOFF PASS and every own script passed.
 
-What remains
-============
+After clean-3: release 1.0
+==========================
 
 The retransmission top's run and flat timing on a clean build, and the release: ``make release`` (make
 signoff, then make handoff and the four release runs) takes about eight hours from an empty ``build/``,
@@ -278,3 +278,137 @@ That make was run next, in clean-3's clone from 15:31 UTC the same day, and is r
 *Release 1.0 (make release)*). It found every stage current, ran no flow stage again, and took 2 h 56 min in
 all. In it the retransmission top's run gave SIGNOFF OPEN (29 passed, levels open for the ECO slice's tool
 row) and ``make check-flat-eco`` passed, so clean-3's databases now have every verdict of make signoff.
+
+Attempt 4 (clean-4)
+===================
+
+``make signoff SIGNOFF_FLAGS=--record``, started on 28 December 2026 at 19:53:06 UTC in a fresh clone of
+commit f5f2590 (the flow of 0fde0a6, which built top-clock-4) with an empty ``build/``, 8 threads for the
+base flows and 2 for the ECO as pinned. Nothing was taken into the clone while it ran.
+
+The clone stood in a folder with no copy of the locked limits beside it, so the two slice-level runs that
+make signoff started (fmon_slice at 20:38, fmon_slice_eco at 21:52) could not compare the lock and gave
+``N/A lock``. The limits were put beside the clone at 22:16, before any top run began; both slice runs
+were then run again by hand in the same clone, without ``--record`` and each in its own folder
+(``signoff run signoff/LEVEL.toml -j 3 --out build/signoff/lock_LEVEL``), on the same databases, and
+those verdicts are the ones given here. The top's two runs compared the lock inside make signoff.
+
+Every database was compared with the development build's, in which top-clock-4 was made. The slice's and
+the ECO slice's ``.odb`` files are identical byte for byte. From the top's global route on, the ``.odb``
+files differ in their bytes, but what they hold does not: the global route's DEF and route guides
+(written from both databases with ``write_def`` and ``write_guides``), the clock nets' parasitics before
+the chain stage, the detailed route's netlist and parasitics, and the final netlist, DEF and parasitics
+(SPEF after its date lines) are identical to top-clock-4's, and every stage log prints the same figures.
+So clean-4 is top-clock-4 built again from the committed files, and figures first measured on
+top-clock-4 are clean-4's as well.
+
+.. list-table:: Stages of clean-4 (UTC, from each stage's log)
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - stage
+     - time
+     - result
+   * - slice synthesis to GDS
+     - 19:53 to 20:38 (45 min; detailed route 33 min)
+     - every database identical to slice-route-8's (fifth time)
+   * - fmon_slice sign-off (``--record``, 4 jobs, inside make)
+     - 20:38 to 20:50
+     - SIGNOFF PASS, 27 passed; lock not compared (above); runs/signoff.csv unchanged by the record
+   * - fmon_slice sign-off again, lock beside the clone (3 jobs, by hand)
+     - 22:16 to 22:28
+     - SIGNOFF PASS, 29 passed (lock and record among them)
+   * - slice views, top synthesis to detailed placement
+     - 20:38 to 20:45
+     - identical to top-clock-4's
+   * - top tree and shift-mode hold repair
+     - to 20:50
+     - identical to top-clock-4's
+   * - top global route
+     - to 21:05 (15 min)
+     - same layout as top-clock-4's (DEF and guides)
+   * - clock nets routed alone, extraction, chain stage
+     - to 21:17 (12 min)
+     - same parasitics and report as top-clock-4's
+   * - top detailed route
+     - to 21:56 (38 min)
+     - 0 markers; netlist and parasitics identical to top-clock-4's
+   * - extraction, netlist, calibration of the slice views at both corners
+     - to 22:00 (4 min)
+     -
+   * - hold fix
+     - to 22:32 (32 min)
+     - as in top-clock-4: chains set again on the full route, 337 hold buffers, 675 nets routed again,
+       0 markers
+   * - slew fix
+     - to 23:00 (28 min)
+     - as in top-clock-4: 4 buffers added, 1 cell resized, 8 nets routed again
+   * - finish, calibration, final flavour swaps, reports, GDS
+     - to 23:08 (8 min)
+     - final netlist, DEF and parasitics identical to top-clock-4's: setup +113.0 ps at SS, hold +9.8 ps
+       at FF in both modes, hclk setup +731.7 ps
+   * - retransmission ECO on the slice (2 threads)
+     - 20:50 to 21:52 (62 min)
+     - final database and netlist identical to slice-eco-2's (release 1.0's)
+   * - fmon_slice_eco sign-off (``--record``, 4 jobs, inside make)
+     - 21:52 to 22:02
+     - SIGNOFF OPEN, 27 passed, open: equiv; lock not compared (above)
+   * - fmon_slice_eco sign-off again, lock beside the clone (3 jobs, by hand)
+     - 22:16 to 22:28
+     - SIGNOFF OPEN, 29 passed, open: equiv (the pending tool row: 30 of 4,758 registers' next states
+       undecided, signoff 1.6d)
+
+.. list-table:: Runs and checks on clean-4's databases (UTC)
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - run or check
+     - time
+     - result
+   * - fmon_top sign-off (``--record``, 8 jobs)
+     - 23:08 to 23:43 (34 min)
+     - SIGNOFF PASS, 29 passed, lock among them; every figure equal to top-clock-4's (setup +112.9 ps at
+       SS, hold +9.8 ps at FF, 651.78 mW, 33,500 cells of its own at 4,662.8 um2, 0 router markers),
+       so runs/signoff.csv is unchanged by the record
+   * - own checks (make signoff-checks)
+     - 23:08 to 23:33 (24 min)
+     - all passed: floorplan, four-state reset, scan shift (8 chains of 4,758 flops; 11 chains of
+       44,099), cell mix, flat timing (setup +79.4 ps at SS; hold +6.2 ps at FF, +14.9 at TT, +28.3 at
+       SS in both modes), and each fault run failed as it must
+   * - retransmission top (``make -j1 top-eco-gds``, then fmon_top_eco at 4 jobs)
+     - 23:08 to 00:17 (GDS at 23:08, run 68 min)
+     - SIGNOFF OPEN, 29 passed, lock among them; open: levels (the ECO slice's tool row carried up), as
+       in release 1.0
+   * - ``make -j1 check-flat-eco``
+     - 00:17 to 00:23
+     - PASS (setup +82.4 ps at SS; hold +5.6 ps at FF, +14.8 at TT, +28.3 at SS in both modes);
+       ``make slice-eco-prove`` 30 of 30 registers proved equal, and its fault run failed as it must
+   * - make signoff's verdicts
+     - 00:22:48
+     - fmon_slice PASS, fmon_top PASS, fmon_slice_eco OPEN (equiv), fmon_top_eco OPEN (levels); own
+       checks all passed; retransmission checks all passed. make exits 2, as it must while the
+       retransmission revision is open
+
+make signoff took 4 h 30 min (16,184 s) from an empty ``build/``, to its verdicts at 00:22:48: the base
+revision's flows 3 h 15 min (slice 45 min, top 2 h 30 min), the base revision signed off with every own
+script 3 h 50 min from the start, and the retransmission top's run and flat timing the remaining 40
+minutes. Against clean-3 (5 h 40 min
+for the base revision's part; its retransmission top was stopped with no verdict), the top's flow took 2 h 30 min
+where clean-3's took 4 h 7 min: the tree balanced by construction removed both clock-fix rounds (38 and
+39 minutes in clean-3), and the hold fix (32 against 57 minutes) routes 675 nets again where it routed
+11,441. The slice took 45 minutes here and 57 in clean-3 on the same inputs with the same result; only
+the time differs.
+
+The top's clock distribution in this build is top-clock-4's (runs/fmon_top_clock.rst): slices -4.6 to
+-1.1 ps from the north region at FF and 0.0 to +4.1 ps at SS, links -6.8 to -2.1 ps at FF and +2.5 to
++5.8 ps at SS (links 2 and 4 over the bound at FF; the pending row ``clock-distribution`` stays).
+
+What remains after clean-4
+--------------------------
+
+Release 1.1 is ``make release SIGNOFF_FLAGS=--record`` on clean-4's databases, in its clone with the
+locked limits beside it: every stage is current there, so it runs the four sign-off runs, the own
+scripts, both hand-off sets and the four release runs, which took 2 h 56 min in release-1. Started after
+make signoff's verdicts at 00:22, it would have ended after this session's landing time, so it was not
+started. A single ``make release`` from an empty ``build/`` would take about 6 hours at clean-4's stage
+times and release-1's times for the hand-off and the release runs; that estimate has not been measured.

@@ -32,8 +32,10 @@ has one. The RTL is frozen at commit 7c4c45a, with one change to the flow table'
 (as release-1's `--record` renewed it), signoff/pending (one row of the project's own, under a key that
 `signoff` does not judge) and `make port-paths`, and no input of a flow stage. The commits after 70ce1ea
 replace the top's clock distribution on the way to release 1.1 (next section); the top that they build is
-signed off in run top-clock-4 (SIGNOFF PASS, 28 December 2026), and the table below keeps release 1.0's
-figures until a release on the new distribution replaces them.
+signed off in run top-clock-4 (SIGNOFF PASS, 28 December 2026) and built again by `make signoff` from an
+empty `build/` in a fresh clone of f5f2590 (clean-4, runs/clean_build.rst, Attempt 4: 4 h 30 min; final
+netlist, DEF and parasitics identical to top-clock-4's; fmon_slice and fmon_top SIGNOFF PASS). The table
+below keeps release 1.0's figures until a release on the new distribution replaces them.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -111,9 +113,13 @@ Open:
   alone, flat timing of both revisions passing in both modes at every corner (flat-5) and every own script
   passing. Against release 1.0 it has 3,222 hold buffers
   (6,672), 33,500 own cells (37,199), 4,662.8 um2 of own cell area (4,947.3) and 651.78 mW at the workload
-  (653.05), and the mean insertion of `clk` is 543.4 ps at SS and 361.4 ps at FF (714.7 and 466.0). A
-  `make signoff` from an empty `build/` in a fresh clone has not been run on this flow; release 1.0
-  (commit 0965f7d) stands until it has. About 3,000 of the ingress hold buffers are set at the tree and
+  (653.05), and the mean insertion of `clk` is 543.4 ps at SS and 361.4 ps at FF (714.7 and 466.0).
+  `make signoff` from an empty `build/` in a fresh clone of f5f2590 (clean-4, 28 and 29 December 2026)
+  built the same databases in 4 h 30 min and gave the same verdicts: fmon_slice and fmon_top SIGNOFF
+  PASS (29 passed each), fmon_slice_eco OPEN on its `tool:` row, fmon_top_eco OPEN on levels alone,
+  every own script and flat timing of both revisions passing. Release 1.1, `make release` on clean-4's
+  databases (about three hours, as release-1 took), has not been run, so release 1.0 (commit 0965f7d)
+  stands. About 3,000 of the ingress hold buffers are set at the tree and
   global route stages, whose estimates read the distribution on M5 and put the slice pins about 160 ps
   late at FF; on the final routes every ingress pin keeps 19.2 to 32.7 ps of hold slack against the
   repair's 10 ps. A scratch trial removed 1,139 of them by their slack on the final routes (0 router
@@ -121,7 +127,8 @@ Open:
   (runs/fmon_top_clock.rst); the flow does not yet remove them.
 - Release-1 reused clean-3's databases, built from an empty `build/` by clean-3's own make, and ran every
   sign-off run, own script, hand-off and release run again on them. A single `make release` from empty
-  (about 8 hours) has not been run to its end.
+  has not been run to its end; at clean-4's stage times it would take about 6 hours (an estimate, not
+  measured), against about 8 on release 1.0's flow.
 
 The hand-off command is `make handoff` (both sets; `make handoff-base` and `make handoff-retransmission`
 write one each).
