@@ -8,8 +8,10 @@ instances of the hardened partition ``fmon_slice`` (154.710 x 80.460 um), stacke
 the slice on M1 to M6, so the chip routes over the block on M8 and above. The function behind the pins is
 given in *Ailanthus-FMON interface*, and the floorplan and clock plan in *Ailanthus-FMON specification*.
 
-This document describes release 1.0, which ``make release`` made at commit 0965f7d (run release-1, on
-the databases of the clean build clean-3, *Release 1.0 (make release)*). Both levels of the base revision pass sign-off
+This document describes release 1.1, which ``make release`` made at commit c68b2fd (run release-2, on
+the databases of the clean build clean-4, *Releases (make release)*, Release 1.1). The previous release,
+1.0 (commit 0965f7d, run release-1), differs from it in the top's clock distribution and hold buffers
+only; its figures are given below where they help to compare. Both levels of the base revision pass sign-off
 and the release bars, and so does flat timing of the two together (see Views). The slice passes in run
 fmon_slice and the top in run fmon_top, both with the verdict SIGNOFF PASS, and in their release runs
 release_fmon_slice and release_fmon_top. The retransmission revision is not signed off. Its slice (run
@@ -19,7 +21,7 @@ The equivalence check of the ECO slice leaves the next states of 30 flow-hash re
 that open item up through its check of the levels below. The other checks of both runs passed, apart from
 those that do not apply to them. Since nothing may be open in a release run, both levels of the
 retransmission revision fail the release bars on that item alone. The figures below come from these runs,
-from the layouts and from the hand-off sets written in release-1, unless a figure names another run.
+from the layouts and from the hand-off sets written in release-2, unless a figure names another run.
 
 Views
 =====
@@ -69,16 +71,18 @@ No abstract or timing model of ``fmon_top`` itself is written. The chip times th
 netlist and SPEF with the slice's Liberty views, and the top's timing reports are made that way, so the
 slices enter them only through their views. Note that the views carry none of the slice's derates, so hold
 on paths across a slice's edge reads 7 to 34 ps better through them than through both netlists. The top's
-hold repair of release 1.0 therefore timed the views with derates (early 0.87 on their arcs and 1.27 on
-their hold checks) that make no slice pin read better than flat, and a chip team that times the block
-through the views should apply the same derates to the ``fmon_slice`` instances, or time the hierarchy
-flat. The flow after release 1.0 corrects the views pin by pin instead, with SDF increments on each slice
-input's hold check and each output's minimum clock-to-output arc computed from flat timing of the routed
-stage at FF and SS (``flow/fmon_top/slice_calibration.tcl``); those increments hold for one top layout
-only and are not part of the hand-off set. Timing of
-the whole hierarchy is the project's flat check. In release-1 it passes on both revisions in both modes
-at every corner, with hold in ``func`` of +3.9 ps at FF and +14.5 ps at SS in each, and in ``shift`` of
-+2.5 ps (base) and +2.2 ps (retransmission) at FF (*Ailanthus-FMON flat timing and port-register clocks*).
+hold repair of release 1.0 timed the views with derates (early 0.87 on their arcs and 1.27 on their hold
+checks) that make no slice pin read better than flat. The flow of release 1.1 corrects the views pin by
+pin instead, with SDF increments on each slice input's hold check and each output's minimum
+clock-to-output arc computed from flat timing of the routed stage at FF and SS
+(``flow/fmon_top/slice_calibration.tcl``); those increments hold for one top layout only and are not part
+of the hand-off set. A chip team that times the block through the views should therefore time the
+hierarchy flat for hold across the slices' edges, or derate the ``fmon_slice`` instances' views as
+release 1.0 did. Each view is written in a session with its own corner alone loaded, so that the fast
+view carries the fast clock-to-output. Timing of the whole hierarchy is the project's flat check. In
+release-2 it passes on both revisions in both modes at every corner, with hold in ``func`` and ``shift``
+of +6.2 ps at FF and +28.3 ps at SS (base) and +5.6 ps and +28.3 ps (retransmission), and setup in
+``func`` of +79.4 ps and +82.4 ps at SS (*Ailanthus-FMON flat timing and port-register clocks*).
 
 The project's constraints count the port budgets from the register nearest the mean clock arrival, which a
 procedure of the sign-off tools finds when the constraints are read. The hand-off constraints name that
@@ -100,11 +104,11 @@ session.
      - ``u_egress.u_stage9.q[24]``
    * - ``fmon_top``
      - ``clk``
-     - ``u_counters6.read_value[31]``
+     - ``u_counters6.ring_q[0][175]``
      - the same
    * - ``fmon_top``
      - ``hclk``
-     - ``u_snapshot_cdc.index_hold_q[3]``
+     - ``u_snapshot_cdc.u_acknowledge_sync.stage1_q``
      - the same
 
 Read at SS in place of the project's constraints, the hand-off constraints gave the same setup and hold
@@ -118,14 +122,14 @@ figures as the set's reports for both levels in both modes, in both sets (see Wh
      - base revision
      - retransmission revision
    * - slice GDS, views, netlist, SPEF
-     - the slice of clean-3 (identical to slice-route-8)
-     - the ECO on that slice (identical to slice-eco-2)
+     - the slice of clean-4 (identical to slice-route-8's and release 1.0's)
+     - the ECO on that slice (identical to slice-eco-2's and release 1.0's)
    * - top GDS
-     - the top of clean-3, with the base slice's GDS
-     - the ECO top, the layout of clean-3's top streamed again with the ECO slice's GDS
+     - the top of clean-4, with the base slice's GDS
+     - the ECO top, the layout of clean-4's top streamed again with the ECO slice's GDS
    * - top netlist, SPEF
-     - the top of clean-3
-     - the top of clean-3, copied into the ECO top's folder
+     - the top of clean-4 (identical to top-clock-4's)
+     - the top of clean-4, copied into the ECO top's folder
    * - IR reports
      - sign-off runs fmon_slice and fmon_top
      - sign-off runs fmon_slice_eco and fmon_top_eco
@@ -133,8 +137,8 @@ figures as the set's reports for both levels in both modes, in both sets (see Wh
      - the same constraints, with each layout's reference registers
      - the same
 
-The table names the files that ``make handoff`` writes into each set. Both sets of release 1.0 were
-written in release-1 (see What was run).
+The table names the files that ``make handoff`` writes into each set. Both sets of release 1.1 were
+written in release-2 (see What was run).
 
 Every file of a set belongs to its revision. The two sets must not be mixed, because the top's timing in
 each set is computed with that set's slice views. A missing file of the ECO's slice or top stops
@@ -152,10 +156,10 @@ the credit count unchanged and raises ``event_packet`` and ``event_behind``. The
 to use until the customer approves the change.
 
 The ECO changes the slice only, in the decision unit in cycle 7 of the pipeline, and may add or move at
-most 250 cells. It adds 4 cells and removes 4 (slice-eco-2, rebuilt identically in clean-3). The clock
+most 250 cells. It adds 4 cells and removes 4 (slice-eco-2, rebuilt identically in clean-3 and clean-4). The clock
 tree, the memory placement, the slice's outline and pins, and the top are frozen, so the slice's abstract
 is the same file in both sets and the top keeps its own cells and wires (sign-off run fmon_top_eco found
-no change against clean-3's base top). The slice's GDS, timing models, netlist and SPEF and the top's GDS
+no change against clean-4's base top). The slice's GDS, timing models, netlist and SPEF and the top's GDS
 are new for the retransmission revision and must be taken from its own set.
 
 Pins
@@ -213,35 +217,10 @@ nets by 5% early and late and the memories by 10%. Both trees were built for SS.
 each slice pin early by the slice's own insertion delay, so that the slices' flops meet the top's
 registers. The insertion delays below are midway between the early and late arrivals.
 
-.. list-table:: Clock insertion delay of ``fmon_top`` (clean-3 final report)
-   :header-rows: 1
-   :widths: 40 30 30
+In release 1.1 ``clk`` is distributed through a tree symmetric along the stack (*Ailanthus-FMON
+specification*, Clocking), entering at the same pin as in release 1.0. Its final report gives:
 
-   * - from the top's pin to
-     - SS
-     - FF
-   * - the top's own ``clk`` registers
-     - 708.4 to 735.9 ps, mean 714.7 ps
-     - 450.7 to 472.0 ps, mean 466.0 ps
-   * - the eight slice ``clk`` pins
-     - 475.4 to 486.8 ps
-     - 322.1 to 333.2 ps
-   * - the slices' flops, from the mean of the top's registers
-     - -5.0 to +6.4 ps
-     - -4.8 to +6.3 ps
-   * - the ``hclk`` registers
-     - 92.2 to 104.8 ps, mean 99.7 ps
-     - 51.6 to 60.4 ps, mean 57.2 ps
-
-At TT the mean arrival is 558.0 ps for ``clk`` and 72.4 ps for ``hclk`` (sign-off runs fmon_top and
-fmon_top_eco in release-1). The ECO top has the same tree, and the ECO slice's views move the slices' flops by at
-most 0.2 ps.
-
-The top's flow after release 1.0 distributes ``clk`` through a tree symmetric along the stack (*Ailanthus-FMON
-specification*, Clocking), entering at the same pin. Built to GDS and signed off in run top-clock-4 (*fmon_top
-clock distribution runs*), not yet released, its final report gives:
-
-.. list-table:: Clock insertion delay of ``fmon_top`` with the symmetric tree (top-clock-4 final report)
+.. list-table:: Clock insertion delay of ``fmon_top``, release 1.1 (top-clock-4 final report; clean-4's final netlist, DEF and parasitics are identical)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -263,6 +242,33 @@ clock distribution runs*), not yet released, its final report gives:
    * - the ``hclk`` registers
      - 92.2 to 103.6 ps, mean 99.6 ps
      - 51.6 to 59.5 ps, mean 57.1 ps
+
+At TT the mean arrival is 428.6 ps for ``clk`` and 72.2 ps for ``hclk`` (sign-off runs fmon_top and
+fmon_top_eco in release-2). The ECO top has the same tree, and the ECO slice's views move the slices'
+flops by at most 0.2 ps. The links' registers lie beyond the specification's own 5 ps at FF on links 2
+and 4 (a miss that the project lists; port hold across them is met in flat timing).
+
+Release 1.0's trunk, for comparison:
+
+.. list-table:: Clock insertion delay of ``fmon_top``, release 1.0 (clean-3 final report)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - from the top's pin to
+     - SS
+     - FF
+   * - the top's own ``clk`` registers
+     - 708.4 to 735.9 ps, mean 714.7 ps
+     - 450.7 to 472.0 ps, mean 466.0 ps
+   * - the eight slice ``clk`` pins
+     - 475.4 to 486.8 ps
+     - 322.1 to 333.2 ps
+   * - the slices' flops, from the mean of the top's registers
+     - -5.0 to +6.4 ps
+     - -4.8 to +6.3 ps
+   * - the ``hclk`` registers
+     - 92.2 to 104.8 ps, mean 99.7 ps
+     - 51.6 to 60.4 ps, mean 57.2 ps
 
 .. list-table:: ``clk`` pin of ``fmon_slice`` (Liberty views of the base slice)
    :header-rows: 1
@@ -324,8 +330,8 @@ Port budgets
 
 The budgets count from the mean clock arrival at the top's registers, not from the edge at the ``clk`` or
 ``hclk`` pin. A chip register that launches into the block or captures from it should therefore be clocked
-at about the block's mean insertion delay (714.7 ps at SS and 466.0 ps at FF for ``clk``, in both
-revisions of release 1.0; 543.4 ps and 361.4 ps with the symmetric tree of top-clock-4), or the difference
+at about the block's mean insertion delay (543.4 ps at SS and 361.4 ps at FF for ``clk``, in both
+revisions of release 1.1; 714.7 ps and 466.0 ps in release 1.0), or the difference
 comes out of the budget. Every input is driven by ``BUFx2_ASAP7_75t_R``
 and every output is loaded with 5 fF in the constraints, and every minimum delay is 0.
 
@@ -372,13 +378,13 @@ constraints (build/handoff/port_paths). Its output paths are those that sign-off
      - retransmission
      - path
    * - input setup, SS
-     - +126.9 ps
-     - +127.0 ps
-     - ``ingress4_tvalid`` to the pin of ``u_slice4``
+     - +112.9 ps
+     - +113.4 ps
+     - ``scan_in[4]`` to the pin of ``u_slice0``
    * - output setup, SS
-     - +314.2 ps
-     - +314.0 ps
-     - ``client3_tkeep[31]`` from the pin of ``u_slice3``
+     - +318.3 ps
+     - +318.1 ps
+     - ``client7_tkeep[31]`` from the pin of ``u_slice7``
    * - input hold, FF
      - +9.8 ps
      - +9.8 ps
@@ -402,7 +408,7 @@ the sign-off IR analysis does not take as sources. The M7 straps join the slices
 The static IR drop is limited to 3% of the supply per rail for the whole block, shared as 1.0% in the slice
 and 2.0% at the top, because the drops add. What is left for the chip's grid up to the top's straps is the
 3% less both levels' drops. The figures below are the sign-off runs' worst drops, at the workload's power
-of 653.05 mW for the top (fmon_top) with the 79.48 mW of each slice (fmon_slice), at TT. The runs of the
+of 651.78 mW for the top (fmon_top) with the 79.48 mW of each slice (fmon_slice), at TT. The runs of the
 retransmission revision (fmon_slice_eco and fmon_top_eco) gave the same power and the same drops.
 
 .. list-table:: Static IR drop and the drop left for the chip
@@ -443,15 +449,15 @@ These figures rest on it and are estimates:
 What was run
 ============
 
-Both sets were written by ``make handoff`` within ``make release`` at commit 0965f7d (run release-1, 27
-December 2026, 16:57 to 17:09 UTC), after that make's own sign-off runs and on the databases of the clean
-build clean-3. Each set holds 36 files. Their timing reports give each level's sign-off figures to within
-0.1 ps (the top: setup +126.6 ps at SS, hold +3.9 ps at FF in ``func`` and +0.9 ps at FF in ``shift``, in
-both sets), and their IR reports come from the sign-off runs fmon_slice, fmon_top, fmon_slice_eco and
-fmon_top_eco of the same make.
+Both sets were written by ``make handoff`` within ``make release`` at commit c68b2fd (run release-2, 29
+December 2026, 02:26 to 02:35 UTC), after that make's own sign-off runs and on the databases of the clean
+build clean-4. Each set holds 36 files. Their timing reports give each level's sign-off figures to within
+0.1 ps (the top: setup +112.9 ps at SS in the base set and +113.4 ps in the retransmission set, hold
++9.8 ps at FF in ``func`` and ``shift`` in both), and their IR reports come from the sign-off runs
+fmon_slice, fmon_top, fmon_slice_eco and fmon_top_eco of the same make.
 
-Beside the release runs, each set's constraints were read at SS in place of the project's, for both levels
-in both modes, in eight sessions of ``scripts/handoff_timing.tcl`` (with the sign-off procedures loaded
-only for the report's heading). Each gave the same setup and hold figures as the set's own report. The
-worst port paths above come from ``make port-paths`` on the same databases and views, run at a later
-commit that changed nothing of the sets. The sets were not read by the chip's own tools.
+After the release runs, each set's constraints were read at SS in place of the project's, for both
+levels in both modes, in eight sessions of ``scripts/handoff_timing.tcl`` (with the sign-off procedures
+loaded only for the report's heading; a scratch script, not part of the repository). Each gave the same
+setup and hold figures as the set's own report. The worst port paths above come from ``make port-paths``
+on the same databases and views, run after the release in the same clone. The sets were not read by the chip's own tools.

@@ -1248,8 +1248,9 @@ extracted routes puts the slice pins at 218.0 to 221.5 ps at FF and 308.8 to 312
 flops -4.6 to -1.1 ps from the north region's at FF and 0.0 to +4.1 ps at SS, within the bounds, and the
 mean of the top's registers at 361.4 ps at FF and 543.4 ps at SS, 22% and 24% below release 1.0's. Flat
 timing puts every slice's port registers within 15.8 ps of the mean of all registers at SS and 12.2 ps
-at FF. Release 1.0's figures stand for the released design (*Clean builds (make signoff)*, Attempt 3)
-until a release is made with this distribution.
+at FF. Release 1.1 is made with this distribution (*Releases (make release)*, Release 1.1: the top of
+the clean build clean-4, whose final netlist, DEF and parasitics are identical to top-clock-4's); release
+1.0's trunk is described by the figures above for clean-3.
 
 Power
 =====

@@ -275,7 +275,7 @@ about three hours. ``make handoff-base`` was run on clean-2's identical build (2
 09:47 UTC) and wrote its 36 files and manifest.
 
 That make was run next, in clean-3's clone from 15:31 UTC the same day, and is release 1.0 (run release-1,
-*Release 1.0 (make release)*). It found every stage current, ran no flow stage again, and took 2 h 56 min in
+*Releases (make release)*, Release 1.0). It found every stage current, ran no flow stage again, and took 2 h 56 min in
 all. In it the retransmission top's run gave SIGNOFF OPEN (29 passed, levels open for the ECO slice's tool
 row) and ``make check-flat-eco`` passed, so clean-3's databases now have every verdict of make signoff.
 
@@ -403,12 +403,13 @@ The top's clock distribution in this build is top-clock-4's (runs/fmon_top_clock
 -1.1 ps from the north region at FF and 0.0 to +4.1 ps at SS, links -6.8 to -2.1 ps at FF and +2.5 to
 +5.8 ps at SS (links 2 and 4 over the bound at FF; the pending row ``clock-distribution`` stays).
 
-What remains after clean-4
---------------------------
+Release on clean-4
+------------------
 
-Release 1.1 is ``make release SIGNOFF_FLAGS=--record`` on clean-4's databases, in its clone with the
-locked limits beside it: every stage is current there, so it runs the four sign-off runs, the own
-scripts, both hand-off sets and the four release runs, which took 2 h 56 min in release-1. Started after
-make signoff's verdicts at 00:22, it would have ended after this session's landing time, so it was not
-started. A single ``make release`` from an empty ``build/`` would take about 6 hours at clean-4's stage
-times and release-1's times for the hand-off and the release runs; that estimate has not been measured.
+``make release SIGNOFF_FLAGS=--record`` ran on clean-4's databases in the same clone, fast-forwarded to
+c68b2fd (records only) with the locked limits beside it, on 29 December 2026 from 00:58:43 to 03:58:09
+UTC: run release-2, release 1.1 (*Releases (make release)*, Release 1.1). No flow stage ran again. Both
+base levels passed the release bars; the retransmission revision's two levels failed them by rule on the
+pending ``tool:`` row, as in release 1.0. Clean-4 and release-2 together took 7 h 29 min; a single
+``make release`` from an empty ``build/`` would run make signoff's part once and take about 6 hours at
+their stage times, which has not been measured.

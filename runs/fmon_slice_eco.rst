@@ -285,7 +285,7 @@ build/handoff/retransmission therefore still holds the top of top-route-4.
 Both revisions in release-1
 ---------------------------
 
-``make release`` on clean-3's databases (run release-1, *Release 1.0 (make release)*) ran the ECO slice's
+``make release`` on clean-3's databases (run release-1, *Releases (make release)*, Release 1.0) ran the ECO slice's
 and the retransmission top's sign-off runs again and wrote this revision's hand-off set. The ECO slice
 was identical to slice-eco-2's, and the retransmission top was clean-3's base top around it:
 

@@ -502,8 +502,8 @@ On the databases of top-clock-4 and slice-route-8's slice (rebuilt from an empty
 Not yet run
 ~~~~~~~~~~~
 
-- A ``make signoff`` from an empty ``build/`` in a fresh clone on this flow, and so release 1.1. From the
-  stage times above and clean-3's, the top's flow is about 70 minutes shorter than release 1.0's; a full
-  run from empty is estimated at about 5 hours at the pinned thread counts, not measured.
+- A ``make signoff`` from an empty ``build/`` in a fresh clone on this flow, and so release 1.1, at the
+  time of this record. Both were run afterwards: clean-4 (*Clean builds (make signoff)*, Attempt 4: 4 h 30
+  min, the same databases) and release-2 (*Releases (make release)*, Release 1.1).
 - The removal of the surplus ingress hold buffers in the flow (the trial above), and the links' bound.
 - The slew fix spends 36 minutes in the router's sweep of the whole die for 8 nets; it was not shortened.
