@@ -42,7 +42,7 @@ module fmon_config_cdc (
 
   assign send = pending_q && idle && !core_in_reset;
 
-  assign busy = pending_q || !idle;
+  assign busy = pending_q || !idle || core_in_reset;
 
   // A core reset seen by the fabric marks the configuration pending, so the programmed values
   // are sent again once the core domain runs. The held copy is never reset, so it stays stable

@@ -1075,8 +1075,22 @@ module fmon_top_tb;
     // a long core reset in mid-traffic, with accesses during it
     #(0.13 + 0.009 * $urandom_range(100));
     feed_safe = 1;
-    core_reset_begin();
-    feed_forget();
+
+    // STATUS read in every hclk cycle across the start of the reset, so one data phase is the first
+    // cycle with STATUS[0] at 1, and the configuration must read as pending in it
+    begin
+      result_t status;
+      int ids[$];
+      for (int i = 0; i < 16; i++)
+        ids.push_back(u_ahb.issue(transfer(0, REG_STATUS)));
+      core_reset_begin();
+      feed_forget();
+      foreach (ids[i]) begin
+        u_ahb.await(ids[i], status);
+        if (status.rdata[0] && !status.rdata[1])
+          fail($sformatf("STATUS reads 0x%08h at the start of a core reset", status.rdata));
+      end
+    end
     clocks(12);
     u_ahb.read(REG_STATUS, data);
     if (data[0] !== 1'b1)
