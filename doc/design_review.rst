@@ -98,8 +98,8 @@ First review
        before beat 2 made the parser sample an idle bus, and the wrong tuple caused a false drop or a false
        allocation.
      - medium
-     - The ingress keeps ``tvalid`` high from the first beat to ``tlast``. A gap before beat 2 makes the
-       packet not TCP, and it is counted by ``event_gap``.
+     - The source may hold ``tvalid`` low between beats. A gap before beat 2 makes the packet not TCP,
+       and it is counted by ``event_gap``.
      - slice ``gap`` (the packet passes without a lookup and the event is counted)
    * - R8
      - A counter wider than 32 bits, read in two accesses, tore on a carry between the reads

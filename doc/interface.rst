@@ -394,7 +394,7 @@ Streams
 
 All stream ports are 256-bit AXI4-Stream without ``tready``. Every beat offered is taken.
 
-Ingress. The source keeps ``tvalid`` high from the first beat of a packet to its ``tlast``. ``tkeep`` is all
+Ingress. The source may hold ``tvalid`` low between beats of a packet. ``tkeep`` is all
 ones on every beat but the last, and on the last beat it is contiguous from bit 0 with at least bit 0 set.
 Bytes whose ``tkeep`` bit is 0 are ignored. A packet with a gap in ``tvalid`` is still forwarded, each beat
 10 cycles after it arrived, and a gap before beat 2 makes the packet not TCP (``event_gap``).
@@ -511,7 +511,8 @@ nothing, or that is ignored during a clear, leaves ``event_expired`` at 0.
 
 At the top, counter e of slice k adds event e of ``u_slice`` k. An event reaches its counter a few cycles
 after it is at the slice pins, through the link register and the counter's own registers, so a counter read
-whose address phase comes 16 or more ``clk`` cycles after the last event includes every event. Counters are
+whose address phase begins 16 or more ``clk`` cycles after the start of the cycle in which the last event is
+at the slice pins includes every event. Counters are
 40 bits, wrapping, and 0 after a core reset.
 
 Revisions
@@ -688,7 +689,9 @@ k is 0 to 7 and e is 0 to 12 (the indices under Events). Every bit not listed re
    * - STATUS[0]
      - 1 while the fabric sees the core domain in reset, through its synchronizer
    * - STATUS[1]
-     - 1 while a configuration transfer is in flight or pending, from the cycle after a write's data phase
+     - 1 while a configuration transfer is in flight or pending (pending in every cycle with STATUS[0] at
+       1), from the cycle after the data phase of an OKAY write to CONTROL, AGE_TIMEOUT, SWEEP_INTERVAL or
+       EPOCH_SHIFT, changed or not
    * - TIMESTAMP_LO
      - low word of a snapshot of the 64-bit timestamp, taken by this read
    * - TIMESTAMP_HI
@@ -703,7 +706,9 @@ A snapshot copies the counter or timestamp as registered in one ``clk`` cycle be
 the response. The fabric keeps one record of the last counter snapshot and one of the last timestamp
 snapshot. Both records are dropped by a fabric reset and while the fabric sees the core domain in reset. A
 register write reaches the slices through the configuration crossing. Once STATUS[1] reads 0 after a write,
-every slice's ``cfg_*`` pins hold the written values, and each slice applies them from its next packet.
+every slice's ``cfg_*`` pins hold the written values, and each slice applies them from its next packet. A
+write reaches every slice's ``cfg_*`` pins at most 16 ``clk`` cycles after its data phase ends, outside a
+core reset.
 
 Two rules for software are not enforced by the hardware. AGE_TIMEOUT + ceil(128 x max(SWEEP_INTERVAL, 4) /
 2^shift) + 1 must be at most 127, and EPOCH_SHIFT changes only while every slice is disabled (the re-enable
@@ -731,10 +736,10 @@ it sends the programmed configuration again. The slices run disabled until it ar
 then clears its table once more.
 
 The fabric reset alone (``hresetn``) returns the registers to their reset values and resets the slave. The
-core domain keeps forwarding, tracking and counting. After the reset the fabric sends the reset values, so
-every slice is disabled at its next packet boundary. A configuration transfer in flight when the fabric reset
-begins may be followed by one more transfer of the values held before the reset, and the reset values then
-follow.
+core domain keeps forwarding, tracking and counting. After the reset the fabric sends the reset values,
+which reach every slice's ``cfg_*`` pins at most 16 ``clk`` cycles after ``hresetn`` rises, so every slice is
+disabled at its next packet boundary. A fabric reset may be followed by one more transfer of the values that
+the last transfer before it carried, and the reset values then follow.
 
 .. list-table:: First cycle of each port after a reset
    :header-rows: 1
@@ -745,7 +750,8 @@ follow.
      - after ``hresetn`` (fabric reset)
    * - slice ``ingress_*``
      - Cycle R. Beats are discarded from R up to and including the first ``tlast``, or until the first
-       cycle with ``tvalid`` low, whichever comes first.
+       cycle with ``tvalid`` low, whichever comes first, so after a gap the rest of a packet that the
+       reset cut is forwarded as a packet of its own.
      - not affected
    * - slice ``client_credit``
      - cycle R

@@ -63,7 +63,7 @@ Clocks and modes
      - top only: AHB-Lite slave, registers, fabric side of the crossings
 
 SDC clock names equal the port names. The modes are ``func`` and ``shift``. In ``shift`` both clocks run
-at 100 MHz and ``scan_enable`` is held at 1 by case analysis. Every flop has a synchronous reset or none,
+at 100 MHz and ``scan_enable`` is an input under the shift budget. Every flop has a synchronous reset or none,
 because the ASAP7 scan flops have no asynchronous reset. Every control signal that crosses between the clocks
 passes a two-flop synchronizer (``fmon_sync``), and a data bus that crosses is held stable while it is in
 flight and qualified by a synchronized toggle. Clock gates are instances of ``fmon_clock_gate`` and SRAMs of
@@ -279,7 +279,9 @@ The pipeline model found no counterexample. The segment model found two rule gap
 specified behaviour, each with a bench case: a delayed duplicate SYN re-allocates the hit way and moves the
 expected number back, so later segments are ahead and dropped until the way is freed; and in the base
 revision a segment lost after the monitor is retransmitted behind the expected number and is always
-dropped, which the late change removes.
+dropped. The late change removes that stall when the retransmission ends at or before the expected number;
+a retransmission that also carries newer bytes is forwarded without a copy and does not move the expected
+number, so later segments are ahead and dropped until the way is freed.
 
 The models settled these rules, which hold in both revisions:
 
@@ -367,11 +369,11 @@ bits.
 Configuration
 =============
 
-The slice registers its ``cfg_*`` pins in every cycle. The effective enable and client enable are loaded
-from those registers in every cycle in which stage 1 holds no beat or holds the first beat of a packet. A
-packet therefore uses the ``cfg_enable`` and ``cfg_client_enable`` values that were at the pins in its cycle
-0, and a change never takes effect inside a packet. ``cfg_age_timeout`` is used by the sweep as it stands in
-its register.
+The slice registers its ``cfg_*`` pins in every cycle. The effective enable and client enable are loaded from
+those registers in every cycle in which stage 1 holds no beat (also in a gap inside a packet), holds a beat
+that the discard after reset drops, or holds the first beat of a packet. A packet keeps the values of its
+cycle 0: it uses the ``cfg_enable`` and ``cfg_client_enable`` values that were at the pins then, and a change
+never takes effect inside it. ``cfg_age_timeout`` is used by the sweep as it stands in its register.
 
 Every 0-to-1 change of the effective enable starts a table clear, as after a reset. The clear starts in the
 first cycle in which the new effective enable is in force. If ``cfg_enable`` rises at the pins in cycle t
@@ -533,10 +535,10 @@ and cycle R the cycle that begins at E0. A beat or credit pulse at the slice pin
 that counts. At the top, E0 is the 4th rising edge of ``clk`` after ``rst_n`` rises, or the 5th when the
 first synchronizer flop misses the edge.
 
-After every reset the ingress discards beats (no egress, no client, no event) from cycle R up to and
-including the first beat with ``tlast``, or until the first cycle with ``tvalid`` low, whichever comes
-first. A cycle with ``tvalid`` low proves that the next beat starts a packet, so on an idle link the first
-packet is forwarded normally. The table clear starts in cycle R (S = R), and the credit count is 0.
+After every reset the ingress discards beats (no egress, no client, no event) from cycle R up to and including
+the first beat with ``tlast``, or until the first cycle with ``tvalid`` low, whichever comes first. On an idle
+link the first packet is therefore forwarded normally, and after a gap the rest of a packet that the reset cut
+is forwarded as a packet of its own. The table clear starts in cycle R (S = R), and the credit count is 0.
 
 The fabric reset path is ``hresetn`` to ``fmon_sync`` to the fabric reset. The AHB address phase is captured
 even while the synchronized reset still holds the fabric, because masters drive IDLE while ``hresetn`` is
@@ -635,10 +637,45 @@ included. The snapshot crossing levels in the same time, answering any request i
 error. The top's counters share one adder around a ring of 13 entries and need 13 cycles of core reset to
 clear, which the same length covers.
 
-The fabric reset needs three ``hclk`` edges. Two of them let the synchronizers of the core status and of the
-acknowledges, which run through the reset, show the core's settled state when the reset ends (this also
-gives them a known value after power-up). The third clears the registers and the slave. The synchronized
-reset can be one cycle shorter than ``hresetn`` low, so ``hresetn`` must be low for 4 ``hclk`` cycles.
+The synchronizers of the core status and of the acknowledges run through the fabric reset, so they show
+the core's state when it ends. The fabric reset returns the snapshot request toggle to 0. When it interrupts
+a counter or timestamp read whose request is out, the core answers that request and then the return to 0
+as one more request. The first answer must reach the fabric before the first request after the reset goes
+out; otherwise the first counter or timestamp read after the reset takes it for its own acknowledge and ends
+OKAY with the interrupted read's value. Once the first answer has reached it, the fabric waits for the
+second before it sends.
+
+.. list-table:: Fabric reset length
+   :header-rows: 1
+   :widths: 76 24
+
+   * - step
+     - edge
+   * - the interrupted request goes out, at the end of the read's first data-phase cycle; ``hresetn``
+       falls no earlier than the start of the read's address phase, since masters drive IDLE while it is
+       low
+     - ``hclk`` edge e0
+   * - the core answers it (request synchronizer, three stages, acknowledge toggle)
+     - 6th ``clk`` edge after e0, 7th when the synchronizer misses
+   * - the fabric reset ends
+     - 2nd ``hclk`` edge after ``hresetn`` rises at the earliest
+   * - the first new request goes out, when the read whose address phase is the first ``hclk`` cycle
+       after ``hresetn`` rises is served
+     - 3rd ``hclk`` edge after ``hresetn`` rises, so e0 + (N + 1) ``hclk`` periods at the earliest with
+       ``hresetn`` low for N cycles
+   * - the acknowledge synchronizer's first flop must hold the answer before the edge that decides it
+     - e0 + (N - 1) ``hclk`` periods
+
+The answer is at the synchronizer at most 6 ``clk`` periods and two 139 ps windows after e0 (the first
+``clk`` edge is missed only within 139 ps of the request, and the answer must come 139 ps before the
+``hclk`` edge), 6.94 ns at 900 MHz. With N = 3 (5.0 ns) a stale acknowledge is possible; with N = 4
+(7.5 ns) it is not, with 0.56 ns to spare, less than a quarter of an ``hclk`` period. The 4 cycles hold
+while 6 ``clk`` periods and 278 ps fit in 3 ``hclk`` periods: with ``hclk`` at 400 MHz, for ``clk`` at
+831 MHz or faster. The same 4 cycles cover the clearing of the registers and the slave, which takes one
+``hclk`` edge with the fabric reset high, even when the reset is synchronized one cycle shorter than
+``hresetn`` low. These counts are derived from the RTL. The bench's ``fabric_reset_snapshot`` run holds
+``hresetn`` low for 4 ``hclk`` cycles across counter and timestamp reads in flight at four phases of
+``hclk`` against ``clk``; it tries neither 3 cycles nor a slower ``clk``.
 
 Cases from the second review
 ============================
@@ -752,12 +789,11 @@ the slice's func-mode constraints set.
      - 30%
      - of the period (333.3 ps in func, 3 ns in shift)
 
-The top's func-mode constraints hold ``scan_enable`` at 0 by case analysis, because it is a shift-only
-signal and cannot meet 30% at the top and 30% at the slice over the 700 um stack. The shift-mode constraints
-hold it at 1, so the top times the scan enable's own net in neither mode (S7 in *Ailanthus-FMON design
-review*). In ``shift`` mode every port has 30% of the 10 ns period. Inside the slice the ingress register
-has 1,111 - 33 - 520 = 558 ps from the pin, the egress registers 613 ps to the pin, and the client registers
-503 ps.
+The top's func-mode constraints hold ``scan_enable`` at 0 by case analysis, because it is a shift-only signal
+and cannot meet 30% at the top and 30% at the slice over the 700 um stack. The shift-mode constraints of both
+levels time it as an input under the shift budget (S7 in *Ailanthus-FMON design review*). In ``shift`` mode
+every port has 30% of the 10 ns period. Inside the slice the ingress register has 1,111 - 33 - 520 = 558 ps
+from the pin, the egress registers 613 ps to the pin, and the client registers 503 ps.
 
 Cycle-6 loop
 ------------
@@ -1412,7 +1448,10 @@ segment:
 
 An ahead segment is dropped in both revisions, and every other class is handled as in the table of lookup
 rules. With the retransmission revision a segment lost after the monitor reaches the host when it is sent
-again, which removes the stall described under Ordering and bypass. A falsely hit segment whose sequence
+again, which removes the stall described under Ordering and bypass when the retransmission ends at or before
+the expected number. A retransmission that also carries newer bytes is forwarded without a copy, so the copy
+stream lacks those bytes, and does not move the expected number, so later segments are ahead and dropped
+until the way is freed (aging, eviction, a clear or a reset). A falsely hit segment whose sequence
 number lies behind the other flow's expected number, about half of them, is forwarded without a copy instead
 of dropped.
 

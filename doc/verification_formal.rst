@@ -206,9 +206,11 @@ The following is not covered by these proofs.
 
 * A fabric reset after the first state. A fabric reset that interrupts a snapshot read sets ``request_q``
   to 0 while the core may still answer the interrupted request. By reasoning, that answer could be taken
-  for the answer to the first request after the reset if it reached the fabric late. At 900 MHz and
-  400 MHz it arrives about three ``hclk`` cycles before the first possible new request, and a ``clk``
-  slower than ``hclk`` would remove that margin. This case is not proved.
+  for the answer to the first request after the reset if it reached the fabric late. With ``hresetn``
+  low for its minimum of 4 ``hclk`` cycles, at 900 MHz and 400 MHz the answer reaches the fabric's
+  acknowledge synchronizer 0.56 ns before the edge that decides the first possible new request, less
+  than a quarter of an ``hclk`` period, and a ``clk`` slower than 831 MHz with ``hclk`` at 400 MHz would
+  remove that margin (*Ailanthus-FMON specification*, Minimum reset lengths). This case is not proved.
 * The release of the two resets at power-up. The proofs start from a state with no snapshot in flight.
 * The values of timestamp snapshots. TIMESTAMP_LO and TIMESTAMP_HI reads enter the readout proof only as
   reads that end a pair.
