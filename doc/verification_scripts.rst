@@ -26,6 +26,9 @@ final databases of both levels.
    * - ``scripts/cell_mix.py``
      - ``check-cellmix`` (``check-cellmix-slice``, ``check-cellmix-top``)
      - ``check-cellmix-fault``
+   * - ``flow/fmon_slice_eco/prove.tcl`` and ``scripts/eco_equiv_scope.py`` (in ``mk/eco_flow.mk``)
+     - ``slice-eco-prove``
+     - ``slice-eco-prove-fault``
 
 The databases are make variables. ``CHECKS_SLICE_DB`` defaults to
 ``build/flow/fmon_slice/3_2_detail_place.odb`` and ``CHECKS_TOP_DB`` to
@@ -379,3 +382,25 @@ Run checks-2, on 26 December 2026, read the final databases of slice-route-7 and
 
 The four-state runs read the RTL and ran in CI on the frozen RTL. The fault targets ran in CI on the
 placed slice and were not run again on these databases.
+
+Equivalence stand-in of the ECO slice
+=====================================
+
+The sign-off run of the retransmission revision's slice leaves the next states of 30 flow-hash registers
+undecided, and signoff/pending holds that item, ``fmon_slice_eco:equiv:registers``, as a ``tool:`` row.
+``make slice-eco-prove`` stands in for it in two steps. ``prove.tcl`` proves the next states of the
+registers named ``u_hash.lookup_set*`` and ``u_hash.lookup_tag*`` in the final netlist equal to those of the
+resynthesized one by BDDs, and writes the list of registers it covered. ``eco_equiv_scope.py`` then reads
+the sign-off run (``build/signoff/fmon_slice_eco``: ``report.json`` and ``equiv/points.txt``, the points
+that the check did not prove) and fails unless every equiv item but ``registers`` passed, every unproved
+point is an undecided register, none is different, and the undecided registers are exactly those of the
+BDD proof, as many as the item reports. A missing file or an unread line fails. The fault target swaps the
+next states of two registers in a copy of the final netlist (the proof must fail), and gives the
+comparison a copy of the points with one more undecided register outside the proof, then one with a hash
+register marked different (each must fail).
+
+Run on the ECO slice and the fmon_slice_eco sign-off run of the clean build clean-5 (29 December 2026,
+signoff 1.6d, before make signoff reached the step; a copy of the two netlists in a scratch folder):
+``slice-eco-prove`` passed (30 of 30 registers proved equal; the 30 undecided registers of 4,758 are exactly
+the proof's, none differ, and the five other equiv items passed), and ``slice-eco-prove-fault`` failed each
+of its three faults as it must.

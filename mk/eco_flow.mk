@@ -200,14 +200,37 @@ define eco_prove
 	  yosys -q -l $(ECO_SLICE)/logs/prove$(1).log -c $(ECO_SLICE_SCRIPTS)/prove.tcl > $(ECO_SLICE)/logs/prove$(1).out 2>&1
 endef
 
+# The stand-in covers the sign-off run's equiv item 'registers' only where that run left exactly the
+# proved registers undecided and found nothing different, so the proof is followed by that comparison
+# with the ECO slice's sign-off run (make signoff's, in build/signoff/fmon_slice_eco).
+ECO_EQUIV_RUN ?= build/signoff/fmon_slice_eco
+ECO_SCOPE = python3 scripts/eco_equiv_scope.py --run $(ECO_EQUIV_RUN) --registers $(ECO_SLICE)/prove/registers.txt
+ECO_SCOPE_FAULT := $(ECO_SLICE)/prove_scope_fault
+
 # The final netlist is read as it stands, so these targets never start the ECO.
 .PHONY: slice-eco-prove slice-eco-prove-fault
 slice-eco-prove:
 	test -f $(ECO_SLICE)/6_final.v || { echo "$(ECO_SLICE)/6_final.v is missing: make slice-eco writes it"; exit 1; }
 	$(call eco_prove,,) || { tail -5 $(ECO_SLICE)/logs/prove.out; exit 1; }
 	grep '^PASS' $(ECO_SLICE)/logs/prove.out
+	$(ECO_SCOPE)
 
+# two faults: two registers with swapped next states; then the sign-off run's list of unproved points
+# with one register of the changed decision logic added, and with one hash register marked different
 slice-eco-prove-fault:
 	test -f $(ECO_SLICE)/6_final.v || { echo "$(ECO_SLICE)/6_final.v is missing: make slice-eco writes it"; exit 1; }
 	if $(call eco_prove,_fault,PROVE_FAULT=1); then echo "the proof passed two swapped registers"; exit 1; fi
 	grep -o 'FAIL: .*' $(ECO_SLICE)/logs/prove_fault.out
+	rm -rf $(ECO_SCOPE_FAULT)
+	mkdir -p $(ECO_SCOPE_FAULT)
+	test -f $(ECO_EQUIV_RUN)/equiv/points.txt || { echo "$(ECO_EQUIV_RUN)/equiv/points.txt is missing"; exit 1; }
+	cp $(ECO_EQUIV_RUN)/equiv/points.txt $(ECO_SCOPE_FAULT)/added.txt
+	sed -n '1{s/u_hash\.lookup_[a-z]*\[[0-9]*\]/u_decision.fault_q/p}' $(ECO_EQUIV_RUN)/equiv/points.txt \
+	  | grep u_decision.fault_q >> $(ECO_SCOPE_FAULT)/added.txt
+	if $(ECO_SCOPE) --points $(ECO_SCOPE_FAULT)/added.txt > $(ECO_SCOPE_FAULT)/added.log 2>&1; then \
+	  echo "the scope passed an undecided register outside the proof"; exit 1; fi
+	grep 'FAIL: 1 undecided registers are not in the BDD proof: u_decision.fault_q' $(ECO_SCOPE_FAULT)/added.log
+	sed '1s/undecided/different/' $(ECO_EQUIV_RUN)/equiv/points.txt > $(ECO_SCOPE_FAULT)/different.txt
+	if $(ECO_SCOPE) --points $(ECO_SCOPE_FAULT)/different.txt > $(ECO_SCOPE_FAULT)/different.log 2>&1; then \
+	  echo "the scope passed a register marked different"; exit 1; fi
+	grep 'FAIL: 1 points differ' $(ECO_SCOPE_FAULT)/different.log

@@ -134,6 +134,12 @@ foreach {index name} $compares {
     lappend failed $name
   }
 }
+# the registers that this proof covers, for the comparison with the sign-off run's undecided points
+set file [open $work/registers.txt w]
+foreach {index name} $compares {
+  puts $file $name
+}
+close $file
 if {[llength $failed]} {
   error "FAIL: [llength $failed] of $outputs registers differ: [lrange $failed 0 4]"
 }
