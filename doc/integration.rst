@@ -23,6 +23,11 @@ those that do not apply to them. Since nothing may be open in a release run, bot
 retransmission revision fail the release bars on that item alone. The figures below come from these runs,
 from the layouts and from the hand-off sets written in release-2, unless a figure names another run.
 
+Release 1.1's top returns STATUS 0x00000001 in the first data-phase cycle of a core reset, where
+STATUS[1] must be 1 with STATUS[0] (*Ailanthus-FMON interface*, Register map). The RTL of the current
+commit mends it in the top's configuration crossing; no layout or hand-off set of that RTL has been signed
+off yet, so this document still describes release 1.1.
+
 Views
 =====
 

@@ -413,3 +413,78 @@ base levels passed the release bars; the retransmission revision's two levels fa
 pending ``tool:`` row, as in release 1.0. Clean-4 and release-2 together took 7 h 29 min; a single
 ``make release`` from an empty ``build/`` would run make signoff's part once and take about 6 hours at
 their stage times, which has not been measured.
+
+Attempt 5 (clean-5)
+===================
+
+``make signoff SIGNOFF_FLAGS=--record``, started on 29 December 2026 at 17:46:48 UTC in a fresh clone of
+commit 53e8c67 (the top's configuration crossing sets STATUS[1] from the first cycle of a core reset; the
+locked top bench that checks it) with an empty ``build/`` and the locked limits beside the clone, on a
+new machine (15 cores of an Intel Xeon at 2.0 GHz, 47 GB), 8 threads for the base flows and 2 for the ECO
+as pinned. Nothing was taken into the clone while it ran. The slice's RTL is unchanged; the top's differs
+from top-clock-4's in one term, so the top is a new layout.
+
+.. list-table:: Stages of clean-5 so far (UTC, from each stage's log)
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - stage
+     - time
+     - result
+   * - slice synthesis to GDS
+     - 17:47 to 19:19 (92 min; detailed route 70 min)
+     - routed with the one marker against the keep-out at the memories' north edge that the stage
+       lists and leaves to DRC, as in every slice route since slice-route-8; final report: setup
+       +140.1 ps at SS, hold +6.2 ps at FF, 24,620 cells
+   * - fmon_slice sign-off (``--record``, 4 jobs, inside make)
+     - 19:19 to 19:34
+     - SIGNOFF PASS, 28 passed, lock among them; every figure equal to slice-route-8's (18,709 cells at
+       synthesis, setup +140.21 ps, hold +6.185 ps, 79.478 mW, die 12,448 um2), so runs/signoff.csv is
+       unchanged by the record. The development build's databases are not on this machine, so the
+       files were not compared byte for byte
+   * - slice views, top synthesis to detailed placement
+     - 19:19 to 19:27
+     -
+   * - top tree and shift-mode hold repair
+     - to 19:35
+     -
+   * - top global route
+     - to 20:02 (27 min)
+     -
+   * - clock nets routed alone, extraction, chain stage
+     - to 20:25 (23 min)
+     -
+   * - top detailed route
+     - to 22:00 (95 min)
+     - 0 markers (first pass 9,396)
+   * - extraction, netlist, calibration of the slice views at both corners
+     - to 22:11 (11 min)
+     -
+   * - hold fix
+     - to 23:40 (89 min)
+     - 1,087 hold buffers, 2,176 nets routed again, 0 markers, no net without wires (top-clock-4: 337
+       buffers, 675 nets); slices -4.1 to -0.9 ps from the mean at FF in its clock figures
+   * - slew fix
+     - from 23:41
+     - still running when the clone was stopped at the end of the session (about 00:20)
+   * - retransmission ECO on the slice (2 threads)
+     - 19:34 to 21:42 (ECO route 19:37 to 21:38)
+     - 1 pin, 4 cells, 6 leaf nets in the changed cones; routed with 0 markers after 27 passes
+   * - fmon_slice_eco sign-off (``--record``, 4 jobs, inside make)
+     - 21:42 to 22:03
+     - SIGNOFF OPEN, 28 passed, lock among them, open: equiv (the pending tool row, tried again with
+       signoff 1.6d: 30 of 4,758 registers' next states undecided, every other equiv item passed);
+       every figure equal to slice-eco-2's (setup +139.15 ps, hold +5.646 ps, 4 cells added or moved,
+       122 nets routed again)
+   * - ``make slice-eco-prove`` and its fault run, by hand at commit 9cc2287 on a copy of the ECO
+       slice's two netlists, against the run above
+     - 22:10 to 22:12
+     - PASS: 30 of 30 registers proved equal by BDD, and the 30 undecided registers are exactly the
+       proof's, none differ, every other equiv item passed; each of the three faults failed as it must
+
+The build was stopped before the top's finish stage, so no sign-off run of the top or of the
+retransmission top, no flat timing and no own script ran on the new top, and the design of commit 53e8c67
+is not signed off. The top's stages took 1.6 to 2.8 times as long as clean-4's on this machine (global
+route 27 against 15 minutes, detailed route 95 against 38, hold fix 89 against 32), and its hold fix added
+more than three times as many buffers as top-clock-4's; the cause was not traced. Its databases up to the
+hold fix are kept in the clone's ``build/`` on this machine only.

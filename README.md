@@ -17,6 +17,15 @@ clocked by a tree symmetric along the stack, is in runs/top_routed.png, as its f
 
 ## Targets and results
 
+The RTL at this commit is not yet laid out and signed off. It differs from release 1.1 in one term of
+the top's configuration crossing (`rtl/fmon_config_cdc.sv`): STATUS[1] reads 1 in every cycle with
+STATUS[0] at 1, where release 1.1 returns STATUS 0x00000001 in the first data-phase cycle of a core reset;
+the top bench's `core_reset` run checks it and fails on release 1.1's RTL. The clean build clean-5 of this
+RTL (runs/clean_build.rst, Attempt 5) was stopped with the top in its slew fix, after a hold fix with 0
+router markers; its slice is SIGNOFF PASS and its ECO slice SIGNOFF OPEN on the tool row alone, each with
+every figure equal to release 1.1's. Until a build of this RTL is signed off, the
+figures below are those of release 1.1, laid out from the RTL before the change.
+
 This is release 1.1, made by `make release` at commit c68b2fd (run release-2, 29 December 2026;
 runs/release.rst, *Release 1.1*) on the databases of the clean build clean-4, which `make signoff` had
 built from an empty `build/` in a fresh clone of f5f2590 in 4 h 30 min (runs/clean_build.rst, Attempt 4);
@@ -92,10 +101,19 @@ specification's own clock bound, and release 1.1 of the base revision (release-2
 
 Open:
 
+- The RTL of this commit (the STATUS[1] mend in the top's configuration crossing) is not yet laid out and
+  signed off. The clean build clean-5 ran `make signoff` on it from an empty `build/` (runs/clean_build.rst,
+  Attempt 5) and was stopped at the end of the session, about 00:20 UTC, with the top in its slew fix: the slice and the ECO slice gave
+  release 1.1's verdicts and figures (fmon_slice SIGNOFF PASS, 28 passed; fmon_slice_eco SIGNOFF OPEN on
+  the tool row alone), and no sign-off run, flat timing or own script has been made on the new top or on
+  the retransmission top around it. Each top stage took about 1.6 times as long as in clean-4 on this
+  machine.
 - The retransmission revision is not signed off. Its slice is SIGNOFF OPEN in release-2 (run
   fmon_slice_eco, 28 passed; the ECO is identical to slice-eco-2's): the equivalence of 30 flow-hash
   registers is open with a pending row whose reason starts with `tool:`, and `make slice-eco-prove` proves
-  them by BDD in its place. The command's SAT sweep leaves them undecided in every run so far, the last
+  them by BDD in its place and fails unless the sign-off run leaves exactly those 30 undecided, none
+  different and every other equivalence item passed (scripts/eco_equiv_scope.py; on clean-5's ECO slice
+  and its sign-off run it passed, and each of its fault runs failed). The command's SAT sweep leaves them undecided in every run so far, the last
   release-2's with signoff 1.6d; its `patience` setting leaves the sweep's conflict limit as it was. Its
   top is SIGNOFF OPEN (run fmon_top_eco, 29 passed), for that item carried up by the levels check, and
   its flat timing passes. Both levels fail the release bars by rule, since nothing may be open in a
