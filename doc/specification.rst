@@ -1279,14 +1279,15 @@ those routes, the slices' flops lie -0.3 to +3.8 ps from the mean of the top's r
 the full detailed route the slice pins stay within 3.9 ps at FF, but the north region's own tree comes
 18.2 ps later than with the clock nets alone, because its flops sit among the region's signal wiring, so
 the hold fix sets the chains once more on the full route's extraction before it repairs. In the top built
-to GDS with this distribution (top-clock-4, *fmon_top clock distribution runs*), the final report on the
-extracted routes puts the slice pins at 218.0 to 221.5 ps at FF and 308.8 to 312.9 ps at SS, the slices'
-flops -4.6 to -1.1 ps from the north region's at FF and 0.0 to +4.1 ps at SS, within the bounds, and the
-mean of the top's registers at 361.4 ps at FF and 543.4 ps at SS, 22% and 24% below release 1.0's. Flat
-timing puts every slice's port registers within 15.8 ps of the mean of all registers at SS and 12.2 ps
-at FF. Release 1.1 is made with this distribution (*Releases (make release)*, Release 1.1: the top of
-the clean build clean-4, whose final netlist, DEF and parasitics are identical to top-clock-4's); release
-1.0's trunk is described by the figures above for clean-3.
+to GDS with this distribution from the current RTL (clean-5, *Clean builds (make signoff)*, Attempt 5),
+the final report on the extracted routes puts the slice pins at 214.4 to 217.5 ps at FF and 304.3 to
+309.2 ps at SS, the slices' flops -4.4 to -1.4 ps from the north region's at FF and +1.2 to +6.1 ps at
+SS, within the bounds, and the mean of the top's registers at 357.5 ps at FF and 537.8 ps at SS, 23% and
+25% below release 1.0's. Flat timing puts every slice's port registers within 15.6 ps of the mean of all
+registers at SS and 11.6 ps at FF. Release 1.1's top (top-clock-4, *fmon_top clock distribution runs*,
+built again identically in clean-4), laid out from the RTL before the STATUS[1] change, has the same
+distribution with its slices' flops -4.6 to -1.1 ps from the north region's at FF and 0.0 to +4.1 ps at
+SS. Release 1.0's trunk is described by the figures above for clean-3.
 
 Power
 =====
@@ -1640,9 +1641,17 @@ passed sign-off on that RTL, and the one open review finding that could have nee
 measured within its bound. A later change to rtl/ needs a reason from a report, a review or a failing
 test, and is listed in this section with that reason and its commit.
 
-One change has been made since. The top's gate simulation, which runs the slices as RTL from a random start
+Two changes have been made since. The first: the top's gate simulation, which runs the slices as RTL from a random start
 state, failed at the first clock edge on an assertion of the flow table (the check that no lookup arrives
 while the compare stage is busy), because the assertions were guarded only by the slice's reset register,
 which starts random too (top sign-off run on top-route-2). The flow table now arms its assertions at the
 first clock edge that sees reset (commit e2664cb), through a flag that drives nothing else, so synthesis
 removes it. The change touches only the checks.
+
+The second: the top bench's ``core_reset`` run, reading STATUS in every hclk cycle across the start of a
+core reset, found STATUS 0x00000001 in the first data-phase cycle with STATUS[0] at 1, where the register
+map requires STATUS[1] at 1 whenever STATUS[0] is 1 (*Ailanthus-FMON interface*, Register map). The
+configuration crossing's busy flag now takes the core reset status itself, besides the pending flag that
+the reset sets one hclk edge later (commit 53e8c67, ``rtl/fmon_config_cdc.sv``, one term). The slice's
+RTL is unchanged; the top was laid out again from the changed RTL and signed off in the clean build
+clean-5.
