@@ -25,8 +25,12 @@ from the layouts and from the hand-off sets written in release-2, unless a figur
 
 Release 1.1's top returns STATUS 0x00000001 in the first data-phase cycle of a core reset, where
 STATUS[1] must be 1 with STATUS[0] (*Ailanthus-FMON interface*, Register map). The RTL of the current
-commit mends it in the top's configuration crossing; no layout or hand-off set of that RTL has been signed
-off yet, so this document still describes release 1.1.
+commit mends it in the top's configuration crossing. Its layout is signed off in the base revision by the
+clean build clean-5 (*Clean builds (make signoff)*, Attempt 5: fmon_slice and fmon_top SIGNOFF PASS; the
+retransmission revision SIGNOFF OPEN on the same tool row), but no release has been made from it and no
+hand-off set written, so this document still describes release 1.1. The new top is a new layout of the
+same floorplan rules: its die is one row taller (171.126 x 735.210 um), the slices keep their places,
+and its timing, power and clock figures are those that the project's README gives for clean-5.
 
 Views
 =====

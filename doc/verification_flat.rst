@@ -678,3 +678,35 @@ The worst setup path at SS is now the scan input ``scan_in[4]`` into slice 0's `
 (SI), which func mode times as well, and the worst hold path at FF lies inside each slice (a flow table
 write-data register into its SRAM, +6.2 ps), not across a slice's edge. The base check's fault run ran in
 the same make and each of its cases failed as it must.
+
+Run flat-6, on 30 December 2026 at 02:41 (``make check-flat``, in the same make as the other own scripts,
+clean build clean-5) and 04:45 (``make check-flat-eco``, same make), read the final files of clean-5's top, laid
+out from the RTL with the STATUS[1] change in the configuration crossing by the same flow as top-clock-4,
+with the slice's files of the same build (every figure equal to slice-route-8's) and, for the
+retransmission revision, its ECO slice (every figure equal to slice-eco-2's). Both pass in both modes at
+every corner.
+
+.. list-table:: flat-6, flat hierarchy (ps)
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - check
+     - base (``make check-flat``)
+     - retransmission (``make check-flat-eco``)
+   * - setup in func at SS, TT, FF
+     - +123.7, +255.0, +331.1
+     - +121.5, +255.2, +330.9
+   * - hold in func at SS, TT, FF
+     - +27.6, +14.9, +6.2
+     - +27.6, +14.8, +5.6
+   * - hold in shift at SS, TT, FF
+     - +27.6, +14.9, +6.2
+     - +27.6, +14.8, +5.6
+   * - farthest slice's port registers from the mean at SS
+     - 15.6 (slice 1)
+     - 15.6 (slice 1)
+
+The worst setup path at SS is the scan input ``scan_in[6]`` into slice 0's delay line (SI), which func
+mode times as well, 44.3 ps better than flat-5's worst; the worst hold path at FF lies inside each slice,
+as in flat-5 (a flow-table write-data register into its SRAM, +6.2 ps). The base check's fault run ran in
+the same make and each of its cases failed as it must.

@@ -403,4 +403,5 @@ Run on the ECO slice and the fmon_slice_eco sign-off run of the clean build clea
 signoff 1.6d, before make signoff reached the step; a copy of the two netlists in a scratch folder):
 ``slice-eco-prove`` passed (30 of 30 registers proved equal; the 30 undecided registers of 4,758 are exactly
 the proof's, none differ, and the five other equiv items passed), and ``slice-eco-prove-fault`` failed each
-of its three faults as it must.
+of its three faults as it must. Inside clean-5's own ``make signoff`` (30 December 2026, 04:36 to 04:46
+UTC, against the fmon_slice_eco run made again at 3d6e51d) both targets gave the same results.

@@ -421,10 +421,15 @@ Attempt 5 (clean-5)
 commit 53e8c67 (the top's configuration crossing sets STATUS[1] from the first cycle of a core reset; the
 locked top bench that checks it) with an empty ``build/`` and the locked limits beside the clone, on a
 new machine (15 cores of an Intel Xeon at 2.0 GHz, 47 GB), 8 threads for the base flows and 2 for the ECO
-as pinned. Nothing was taken into the clone while it ran. The slice's RTL is unchanged; the top's differs
-from top-clock-4's in one term, so the top is a new layout.
+as pinned. The slice's RTL is unchanged; the top's differs from top-clock-4's in one term, so the top is
+a new layout. The end of the session stopped the make at about 00:20 UTC on 30 December with the top in
+its slew fix. The clone's ``build/`` was kept, the clone was fast-forwarded to 3d6e51d (documents, records
+and the ECO slice's scope check; no input of a stage built before the stop), and
+``make signoff SIGNOFF_FLAGS=--record`` was started again in it at 00:54:52 UTC. The top resumed at the
+extraction ahead of its slew fix; the ECO's source copy was made again, since the specification is one
+of its inputs, and no ECO stage ran again; every sign-off run ran again at 3d6e51d.
 
-.. list-table:: Stages of clean-5 so far (UTC, from each stage's log)
+.. list-table:: Stages of clean-5 (UTC, from each stage's log)
    :header-rows: 1
    :widths: 34 18 48
 
@@ -436,7 +441,8 @@ from top-clock-4's in one term, so the top is a new layout.
      - routed with the one marker against the keep-out at the memories' north edge that the stage
        lists and leaves to DRC, as in every slice route since slice-route-8; final report: setup
        +140.1 ps at SS, hold +6.2 ps at FF, 24,620 cells
-   * - fmon_slice sign-off (``--record``, 4 jobs, inside make)
+   * - fmon_slice sign-off (``--record``, 4 jobs, inside make; again at 3d6e51d from 00:54 to 01:12,
+       with the same verdict and figures)
      - 19:19 to 19:34
      - SIGNOFF PASS, 28 passed, lock among them; every figure equal to slice-route-8's (18,709 cells at
        synthesis, setup +140.21 ps, hold +6.185 ps, 79.478 mW, die 12,448 um2), so runs/signoff.csv is
@@ -465,12 +471,39 @@ from top-clock-4's in one term, so the top is a new layout.
      - 1,087 hold buffers, 2,176 nets routed again, 0 markers, no net without wires (top-clock-4: 337
        buffers, 675 nets); slices -4.1 to -0.9 ps from the mean at FF in its clock figures
    * - slew fix
-     - from 23:41
-     - still running when the clone was stopped at the end of the session (about 00:20)
+     - 23:41 to about 00:20 (stopped); again 00:55 to 01:59 (64 min, nearly all in detailed routing)
+     - 1 slew miss, 2 buffers, 3 nets routed again, 0 markers, no net without wires
+   * - finish, calibration of the slice views on the final routes, hold swap, final reports, GDS
+     - 02:00 to 02:16
+     - final report: setup +127.6 ps at SS, hold +8.2 ps at FF (func), hclk setup +731.7 ps, 33,879
+       own cells, 4,697.4 um2; 1 chain cell swapped on the final routes
+   * - fmon_top sign-off (``--record``, 8 jobs, inside make)
+     - 02:19 to 03:37
+     - SIGNOFF PASS, 29 passed, lock among them (DRC 74 min of it)
+   * - frozen top copied around the ECO slice, its GDS
+     - 02:19 to about 02:20
+     -
+   * - fmon_top_eco sign-off (``--record``, 4 jobs, inside make)
+     - about 02:20 to 04:36
+     - SIGNOFF OPEN, 29 passed, lock and frozen among them; open: levels (the ECO slice's run is OPEN
+       on its pending tool row); setup +127.6 ps at SS, hold +8.2 ps at FF, 651.83 mW, 0 changes to the
+       frozen top
+   * - own checks on the base databases (``signoff-checks``)
+     - 02:19 to 02:57
+     - all passed, each fault run failed as it must (details below)
+   * - ``make check-flat-eco``, ``make slice-eco-prove`` and its fault run
+     - 04:36 to 04:46
+     - all passed: flat timing of the retransmission revision (flat-6, setup +121.5 ps at SS, hold +5.6 ps
+       at FF); 30 of 30 hash registers proved equal by BDD, and the run's 30 undecided registers of 4,758
+       exactly the proof's, none different, every other equiv item passed; each fault run failed (2
+       registers differ; 1 undecided register outside the proof; 1 point different). A
+       ``make check-flat-eco`` by hand in the same clone from 03:50 to 04:10, while the fmon_top_eco run
+       was in its DRC, gave the same figures
    * - retransmission ECO on the slice (2 threads)
      - 19:34 to 21:42 (ECO route 19:37 to 21:38)
      - 1 pin, 4 cells, 6 leaf nets in the changed cones; routed with 0 markers after 27 passes
-   * - fmon_slice_eco sign-off (``--record``, 4 jobs, inside make)
+   * - fmon_slice_eco sign-off (``--record``, 4 jobs, inside make; again at 3d6e51d from 01:12 to 01:28,
+       with the same verdict and figures)
      - 21:42 to 22:03
      - SIGNOFF OPEN, 28 passed, lock among them, open: equiv (the pending tool row, tried again with
        signoff 1.6d: 30 of 4,758 registers' next states undecided, every other equiv item passed);
@@ -482,9 +515,92 @@ from top-clock-4's in one term, so the top is a new layout.
      - PASS: 30 of 30 registers proved equal by BDD, and the 30 undecided registers are exactly the
        proof's, none differ, every other equiv item passed; each of the three faults failed as it must
 
-The build was stopped before the top's finish stage, so no sign-off run of the top or of the
-retransmission top, no flat timing and no own script ran on the new top, and the design of commit 53e8c67
-is not signed off. The top's stages took 1.6 to 2.8 times as long as clean-4's on this machine (global
-route 27 against 15 minutes, detailed route 95 against 38, hold fix 89 against 32), and its hold fix added
-more than three times as many buffers as top-clock-4's; the cause was not traced. Its databases up to the
-hold fix are kept in the clone's ``build/`` on this machine only.
+``make signoff`` ended at 04:46:27 UTC, 3 h 52 min after it was started again and about 10 h 25 min of
+stage and run time in all, and printed:
+
+.. code-block:: text
+
+   make signoff: fmon_slice: SIGNOFF PASS fmon_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   make signoff: fmon_slice_eco: SIGNOFF OPEN fmon_slice_eco (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+   make signoff: fmon_top: SIGNOFF PASS fmon_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   make signoff: fmon_top_eco: SIGNOFF OPEN fmon_top_eco (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+   make signoff: own checks: all passed
+   make signoff: retransmission checks (flat timing, proof of the hash registers): all passed
+   make signoff: not signed off: fmon_slice_eco fmon_top_eco
+
+The base revision is signed off at both levels on the RTL of 53e8c67; the retransmission revision stays
+open on the ECO slice's pending tool row alone, and the make fails on it as it must.
+
+Own checks on the base databases, in the same make: four-state reset of both levels (no control output
+unknown after reset acted; its fault runs: 38 and 64 unknown outputs); scan shift through 8 chains of
+4,758 flops in the slice and 11 chains of 44,099 flops in the top (its fault run: chain 3 breaks and gives
+no signature); cell mix (slice 8.6% SLVT of 24,620 cells and 52.1% utilization; top 7.2% of its own
+33,879, 8.4% of all 230,839 with its slices; its fault runs fail at limits 0.1 point below the measured
+figures); floorplan; flat timing (flat-6, below; its fault runs fail on hold, setup and an unannotated
+slice).
+
+Flat timing of the base revision (``make check-flat``, 02:41, run flat-6 in doc/verification_flat.rst):
+setup +123.7 ps at SS, +255.0 at TT and +331.1 at FF in func; hold +27.6, +14.9 and +6.2 ps at SS, TT and
+FF in both modes. The worst setup path at SS is the scan input ``scan_in[6]`` into slice 0's delay line
+(SI), the worst hold path at FF lies inside each slice (a flow-table write-data register into its SRAM).
+Every slice's port registers lie within 15.6 ps of the mean of all registers at SS (slice 1) and 11.6 ps
+at FF (slice 0).
+
+The new top against top-clock-4 (release 1.1's top, built again identically in clean-4):
+
+.. list-table:: fmon_top, clean-5 against top-clock-4 (sign-off run fmon_top unless named)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - clean-5
+     - top-clock-4
+   * - own cells at synthesis (run's ``synth_cells``)
+     - 21,508
+     - 21,406
+   * - die (floorplan: north region sized from the own cells' area)
+     - 171.126 x 735.210 um, 125,814 um2
+     - 171.126 x 734.940 um, 125,767 um2
+   * - setup at SS, hold at FF (func and shift)
+     - +127.6 ps, +8.2 ps
+     - +112.9 ps, +9.8 ps
+   * - own cells routed, own cell area
+     - 33,879, 4,697.4 um2
+     - 33,500, 4,662.8 um2
+   * - power at the workload (TT)
+     - 651.83 mW
+     - 651.78 mW
+   * - wire length
+     - 299,721 um
+     - 296,643 um
+   * - ``clk`` mean insertion at the top's registers, SS and FF (final report)
+     - 537.8 ps, 357.5 ps
+     - 543.4 ps, 361.4 ps
+   * - slices' flops from the north region's, FF and SS (hold swap's branch figures)
+     - -4.4 to -1.4 ps, +1.2 to +6.1 ps
+     - -4.6 to -1.1 ps, 0.0 to +4.1 ps
+   * - links' registers from the north region's, FF and SS
+     - -5.9 to -2.4 ps (links 0, 2, 3, 4, 6 over 5 ps), +3.4 to +10.2 ps (link 6 over 10 ps)
+     - -6.8 to -2.1 ps (links 2 and 4 over), +2.5 to +5.8 ps
+   * - hold buffers added: tree stage, global route, hold fix
+     - 550, 1,917, 1,087
+     - 2,094, 853, 337
+   * - hold buffers in the final database (ingress inputs among them)
+     - 3,479 (3,237)
+     - 3,222 (3,030)
+   * - flat setup at SS, hold at FF
+     - +123.7 ps, +6.2 ps
+     - +79.4 ps, +6.2 ps
+
+The hold-buffer counts by stage are those that each stage's log reports; the totals by class come from
+``scripts/hold_classes_top.tcl`` on clean-5's databases after the tree (489, of them 409 on ingress
+inputs), after global and detailed route (2,392, 2,278) and final (3,479, 3,237). The tree stage's repair
+on the placement's estimate added a quarter of what it added in top-clock-4, and global route and the
+hold fix on the final routes added the rest; the totals differ by 8%. Why the estimate at the tree stage
+differs by so much for a netlist that differs in one term and 102 cells after synthesis was not traced.
+
+Records made from this build: runs/signoff.csv (renewed by ``--record``: the top's figures changed, the
+slice's and the ECO slice's did not; the retransmission top's changed as the base top's did), runs/top_routed.png (the final report's picture of the
+top), and the figures in the README, the specification's clock distribution and doc/verification_flat.rst.
+The databases are kept in the clone's ``build/`` on this machine only. No ``make release`` and no
+``make handoff`` ran on them.

@@ -32,32 +32,32 @@ fmon_slice_eco,timed_endpoints,31084
 fmon_slice_eco,wire_length_um,204203
 fmon_top,bench_latency_cycles,10
 fmon_top,bench_throughput_gbps,230.42
-fmon_top,cell_area_um2,4662.83
-fmon_top,core_area_um2,125583
-fmon_top,die_area_um2,125767
+fmon_top,cell_area_um2,4697.37
+fmon_top,core_area_um2,125629
+fmon_top,die_area_um2,125814
 fmon_top,excepted_endpoints,970
 fmon_top,exceptions,17
-fmon_top,hold_slack_ns,0.009788
+fmon_top,hold_slack_ns,0.008165
 fmon_top,max_delays_ns,13.611
 fmon_top,period_ns,1.111
-fmon_top,power_mw,651.775
-fmon_top,setup_slack_ns,0.112922
-fmon_top,synth_cells,21406
+fmon_top,power_mw,651.829
+fmon_top,setup_slack_ns,0.127567
+fmon_top,synth_cells,21508
 fmon_top,timed_endpoints,44785
-fmon_top,wire_length_um,296643
+fmon_top,wire_length_um,299721
 fmon_top_eco,bench_latency_cycles,10
 fmon_top_eco,bench_throughput_gbps,230.42
-fmon_top_eco,cell_area_um2,4662.83
-fmon_top_eco,core_area_um2,125583
-fmon_top_eco,die_area_um2,125767
+fmon_top_eco,cell_area_um2,4697.37
+fmon_top_eco,core_area_um2,125629
+fmon_top_eco,die_area_um2,125814
 fmon_top_eco,eco_top_changes,0
 fmon_top_eco,excepted_endpoints,970
 fmon_top_eco,exceptions,17
-fmon_top_eco,hold_slack_ns,0.009786
+fmon_top_eco,hold_slack_ns,0.008163
 fmon_top_eco,max_delays_ns,13.611
 fmon_top_eco,period_ns,1.111
-fmon_top_eco,power_mw,651.777
-fmon_top_eco,setup_slack_ns,0.113377
-fmon_top_eco,synth_cells,21406
+fmon_top_eco,power_mw,651.83
+fmon_top_eco,setup_slack_ns,0.127567
+fmon_top_eco,synth_cells,21508
 fmon_top_eco,timed_endpoints,44785
-fmon_top_eco,wire_length_um,296643
+fmon_top_eco,wire_length_um,299721
