@@ -226,7 +226,7 @@ $(TOP_FLOW)/5_5_slew_fix.odb: $(TOP_FLOW)/5_5_slew_fix.inputs
 # final database, DEF, netlist and parasitics, then the reports of both modes with extracted parasitics
 $(TOP_FLOW)/6_final.inputs: $(TOP_FLOW)/5_5_slew_fix.odb flow/fmon_top/finish.tcl flow/fmon_top/hold_swap.tcl $(CALIBRATION_FILES) \
     flow/fmon_top/final_report.tcl \
-    flow/fmon_top/figures.tcl flow/fmon_top/clock_report.tcl flow/fmon_top/clock_balance.tcl flow/fmon_top/chain_fix.tcl \
+    flow/fmon_top/figures.tcl flow/fmon_top/clock_report.tcl flow/fmon_top/clock_balance.tcl flow/fmon_top/chain_fix.tcl flow/fmon_top/chain_bound.tcl \
     flow/fmon_top/tracks.tcl flow/fmon_top/image.py $(SLICE_VIEW_FILES) $(TOP_COMMON) FORCE
 	$(top_inputs_hash)
 

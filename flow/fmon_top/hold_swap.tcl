@@ -2,16 +2,20 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/clock_balance.tcl
 source [file dirname [info script]]/chain_fix.tcl
+source [file dirname [info script]]/chain_bound.tcl
 source [file dirname [info script]]/slice_sdf.tcl
 load_clocked $flow_out/6_final.odb $flow_out/6_final.spef
 set block [ord::get_db_block]
 
 # The stages after the hold fix route only their own nets, some beside the clock's, so the chains
-# are set once more by flavour on the final routes, before any data cell is swapped.
+# are set once more by flavour on the final routes, before any data cell is swapped, against the north
+# region's flops and the specification's bound (chain_bound.tcl).
 report_slice_clocks
-puts "FIGURE chain cells swapped on the final routes: [trim_flavours]"
+report_bound
+puts "FIGURE chain cells swapped on the final routes: [trim_to_bound]"
 report_branches
 report_slice_clocks
+report_bound
 
 # Hold by threshold voltage, with extracted parasitics and the slices' views corrected pin by pin to
 # flat timing on the final routes (slice_sdf.tcl). A flavour swap moves no wire of the top and no
