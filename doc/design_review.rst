@@ -419,7 +419,9 @@ four faults below.
        pins within 4.2 ps at FF and 4.8 ps at SS; with the chains set on those routes, the slices' flops
        -0.3 to +3.8 ps from the north region at FF; top-clock-4's final routes: slice pins within 3.5
        ps at FF, slices' flops -4.6 to -1.1 ps from the north region at FF (the links, whose chains scale
-       otherwise, -6.8 to -2.1 ps)
+       otherwise, -6.8 to -2.1 ps); top-bound-1, with the final flavours set against the north region
+       and the bound: slices -3.6 to +0.7 ps at FF and +4.3 to +8.8 ps at SS, links -5.4 to -2.8 ps at
+       FF (link 6 beyond) and +5.5 to +8.7 ps at SS
    * - K4
      - The plan said that the flat check measures the port registers against a 5% window, while the bound
        is 5 ps at FF and 10 ps at SS on each slice's pin arrival plus its view's mean tree. A slice that

@@ -2,35 +2,34 @@
 Ailanthus-FMON integration
 ==========================
 
-The chip places ``fmon_top`` as one hard block of 171.126 x 734.940 um. It contains eight
+The chip places ``fmon_top`` as one hard block of 171.126 x 735.210 um. It contains eight
 instances of the hardened partition ``fmon_slice`` (154.710 x 80.460 um), stacked in R0 from
 ``u_slice0`` at the south, and the top level's own logic in a north region. The top routes on M1 to M7 and
 the slice on M1 to M6, so the chip routes over the block on M8 and above. The function behind the pins is
 given in *Ailanthus-FMON interface*, and the floorplan and clock plan in *Ailanthus-FMON specification*.
 
-This document describes release 1.1, which ``make release`` made at commit c68b2fd (run release-2, on
-the databases of the clean build clean-4, *Releases (make release)*, Release 1.1). The previous release,
-1.0 (commit 0965f7d, run release-1), differs from it in the top's clock distribution and hold buffers
-only; its figures are given below where they help to compare. Both levels of the base revision pass sign-off
-and the release bars, and so does flat timing of the two together (see Views). The slice passes in run
-fmon_slice and the top in run fmon_top, both with the verdict SIGNOFF PASS, and in their release runs
-release_fmon_slice and release_fmon_top. The retransmission revision is not signed off. Its slice (run
-fmon_slice_eco) and its top (run fmon_top_eco, the base top around the ECO slice) both end SIGNOFF OPEN.
-The equivalence check of the ECO slice leaves the next states of 30 flow-hash registers undecided, which
-``signoff/pending`` lists as a tool row with the flow's BDD proof in its place, and the top's run carries
-that open item up through its check of the levels below. The other checks of both runs passed, apart from
-those that do not apply to them. Since nothing may be open in a release run, both levels of the
-retransmission revision fail the release bars on that item alone. The figures below come from these runs,
-from the layouts and from the hand-off sets written in release-2, unless a figure names another run.
+This document describes the hand-off sets of the current RTL, which ``make handoff`` wrote at commit
+cf55f30 from the databases of run top-bound-1 (*fmon_top clock distribution runs*, Run top-bound-1): the
+slice and the ECO slice of the clean build clean-5 (*Clean builds (make signoff)*, Attempt 5) and the top
+of clean-5 with the flavours of its clock chains and of the slices' leaf buffers set again on the final
+routes against the specification's clock bound. Both levels of the base revision pass sign-off, and so
+does flat timing of the two together (see Views). The slice passes in run fmon_slice and the top in run
+fmon_top, both with the verdict SIGNOFF PASS. The retransmission revision is not signed off. Its slice
+(run fmon_slice_eco) and its top (run fmon_top_eco, the base top around the ECO slice) both end SIGNOFF
+OPEN. The equivalence check of the ECO slice leaves the next states of 30 flow-hash registers undecided,
+which ``signoff/pending`` lists as a tool row with the flow's BDD proof in its place, and the top's run
+carries that open item up through its check of the levels below. The other checks of both runs passed,
+apart from those that do not apply to them. The figures below come from these runs, from the layouts and
+from the hand-off sets, unless a figure names another run.
 
-Release 1.1's top returns STATUS 0x00000001 in the first data-phase cycle of a core reset, where
-STATUS[1] must be 1 with STATUS[0] (*Ailanthus-FMON interface*, Register map). The RTL of the current
-commit mends it in the top's configuration crossing. Its layout is signed off in the base revision by the
-clean build clean-5 (*Clean builds (make signoff)*, Attempt 5: fmon_slice and fmon_top SIGNOFF PASS; the
-retransmission revision SIGNOFF OPEN on the same tool row), but no release has been made from it and no
-hand-off set written, so this document still describes release 1.1. The new top is a new layout of the
-same floorplan rules: its die is one row taller (171.126 x 735.210 um), the slices keep their places,
-and its timing, power and clock figures are those that the project's README gives for clean-5.
+These sets are not a release: ``make release`` has not been run on these databases, so the release bars
+(``signoff run --release``) are not measured for them, and nothing may be open in a release run, so the
+retransmission revision would fail them on its open item. The last release, 1.1 (commit c68b2fd, run
+release-2, *Releases (make release)*, Release 1.1), was laid out from the RTL before the change to the
+configuration crossing, and its top returns STATUS 0x00000001 in the first data-phase cycle of a core
+reset, where STATUS[1] must be 1 with STATUS[0] (*Ailanthus-FMON interface*, Register map). Its sets must
+not be used with this RTL. The current top is a new layout of the same floorplan rules: its die is one row
+taller than release 1.1's (735.210 um against 734.940 um), and the slices keep their places.
 
 Views
 =====
@@ -81,7 +80,7 @@ netlist and SPEF with the slice's Liberty views, and the top's timing reports ar
 slices enter them only through their views. Note that the views carry none of the slice's derates, so hold
 on paths across a slice's edge reads 7 to 34 ps better through them than through both netlists. The top's
 hold repair of release 1.0 timed the views with derates (early 0.87 on their arcs and 1.27 on their hold
-checks) that make no slice pin read better than flat. The flow of release 1.1 corrects the views pin by
+checks) that make no slice pin read better than flat. The flow corrects the views pin by
 pin instead, with SDF increments on each slice input's hold check and each output's minimum
 clock-to-output arc computed from flat timing of the routed stage at FF and SS
 (``flow/fmon_top/slice_calibration.tcl``); those increments hold for one top layout only and are not part
@@ -89,9 +88,9 @@ of the hand-off set. A chip team that times the block through the views should t
 hierarchy flat for hold across the slices' edges, or derate the ``fmon_slice`` instances' views as
 release 1.0 did. Each view is written in a session with its own corner alone loaded, so that the fast
 view carries the fast clock-to-output. Timing of the whole hierarchy is the project's flat check. In
-release-2 it passes on both revisions in both modes at every corner, with hold in ``func`` and ``shift``
-of +6.2 ps at FF and +28.3 ps at SS (base) and +5.6 ps and +28.3 ps (retransmission), and setup in
-``func`` of +79.4 ps and +82.4 ps at SS (*Ailanthus-FMON flat timing and port-register clocks*).
+top-bound-1 it passes on both revisions in both modes at every corner, with hold in ``func`` and ``shift``
+of +6.2 ps at FF and +27.6 ps at SS (base) and +5.6 ps and +27.6 ps (retransmission), and setup in
+``func`` of +121.8 ps and +122.9 ps at SS (flat-7, *Ailanthus-FMON flat timing and port-register clocks*).
 
 The project's constraints count the port budgets from the register nearest the mean clock arrival, which a
 procedure of the sign-off tools finds when the constraints are read. The hand-off constraints name that
@@ -113,15 +112,16 @@ session.
      - ``u_egress.u_stage9.q[24]``
    * - ``fmon_top``
      - ``clk``
-     - ``u_counters6.ring_q[0][175]``
+     - ``u_counters5.read_value[1]``
      - the same
    * - ``fmon_top``
      - ``hclk``
-     - ``u_snapshot_cdc.u_acknowledge_sync.stage1_q``
+     - ``u_snapshot_cdc.index_hold_q[0]``
      - the same
 
-Read at SS in place of the project's constraints, the hand-off constraints gave the same setup and hold
-figures as the set's reports for both levels in both modes, in both sets (see What was run).
+Read at SS in place of the project's constraints, release 1.1's hand-off constraints gave the same setup
+and hold figures as its sets' reports for both levels in both modes. That reading was not repeated on
+these sets (see What was run).
 
 .. list-table:: Revisions of each view
    :header-rows: 1
@@ -131,14 +131,14 @@ figures as the set's reports for both levels in both modes, in both sets (see Wh
      - base revision
      - retransmission revision
    * - slice GDS, views, netlist, SPEF
-     - the slice of clean-4 (identical to slice-route-8's and release 1.0's)
-     - the ECO on that slice (identical to slice-eco-2's and release 1.0's)
+     - the slice of clean-5 (every sign-off figure equal to slice-route-8's)
+     - the ECO on that slice (every sign-off figure equal to slice-eco-2's)
    * - top GDS
-     - the top of clean-4, with the base slice's GDS
-     - the ECO top, the layout of clean-4's top streamed again with the ECO slice's GDS
+     - the top of top-bound-1, with the base slice's GDS
+     - the ECO top, the layout of top-bound-1's top streamed again with the ECO slice's GDS
    * - top netlist, SPEF
-     - the top of clean-4 (identical to top-clock-4's)
-     - the top of clean-4, copied into the ECO top's folder
+     - the top of top-bound-1 (clean-5's routes and cells, 27 clock cells of another flavour)
+     - the top of top-bound-1, copied into the ECO top's folder
    * - IR reports
      - sign-off runs fmon_slice and fmon_top
      - sign-off runs fmon_slice_eco and fmon_top_eco
@@ -146,8 +146,8 @@ figures as the set's reports for both levels in both modes, in both sets (see Wh
      - the same constraints, with each layout's reference registers
      - the same
 
-The table names the files that ``make handoff`` writes into each set. Both sets of release 1.1 were
-written in release-2 (see What was run).
+The table names the files that ``make handoff`` writes into each set. Both sets were written in the
+clone of top-bound-1 (see What was run).
 
 Every file of a set belongs to its revision. The two sets must not be mixed, because the top's timing in
 each set is computed with that set's slice views. A missing file of the ECO's slice or top stops
@@ -165,10 +165,10 @@ the credit count unchanged and raises ``event_packet`` and ``event_behind``. The
 to use until the customer approves the change.
 
 The ECO changes the slice only, in the decision unit in cycle 7 of the pipeline, and may add or move at
-most 250 cells. It adds 4 cells and removes 4 (slice-eco-2, rebuilt identically in clean-3 and clean-4). The clock
+most 250 cells. It adds 4 cells and removes 4 (slice-eco-2; clean-5's ECO gives every sign-off figure of it). The clock
 tree, the memory placement, the slice's outline and pins, and the top are frozen, so the slice's abstract
 is the same file in both sets and the top keeps its own cells and wires (sign-off run fmon_top_eco found
-no change against clean-4's base top). The slice's GDS, timing models, netlist and SPEF and the top's GDS
+no change against the base top). The slice's GDS, timing models, netlist and SPEF and the top's GDS
 are new for the retransmission revision and must be taken from its own set.
 
 Pins
@@ -226,10 +226,10 @@ nets by 5% early and late and the memories by 10%. Both trees were built for SS.
 each slice pin early by the slice's own insertion delay, so that the slices' flops meet the top's
 registers. The insertion delays below are midway between the early and late arrivals.
 
-In release 1.1 ``clk`` is distributed through a tree symmetric along the stack (*Ailanthus-FMON
-specification*, Clocking), entering at the same pin as in release 1.0. Its final report gives:
+``clk`` is distributed through a tree symmetric along the stack (*Ailanthus-FMON specification*,
+Clocking), entering at the same pin as in release 1.0. The final report of top-bound-1 gives:
 
-.. list-table:: Clock insertion delay of ``fmon_top``, release 1.1 (top-clock-4 final report; clean-4's final netlist, DEF and parasitics are identical)
+.. list-table:: Clock insertion delay of ``fmon_top`` (top-bound-1 final report, extracted routes)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -237,25 +237,27 @@ specification*, Clocking), entering at the same pin as in release 1.0. Its final
      - SS
      - FF
    * - the top's own ``clk`` registers
-     - 537.2 to 551.2 ps, mean 543.4 ps
-     - 353.6 to 367.2 ps, mean 361.4 ps
+     - 521.8 to 540.6 ps, mean 530.3 ps
+     - 347.8 to 360.9 ps, mean 354.7 ps
    * - the eight slice ``clk`` pins
-     - 308.8 to 312.9 ps
-     - 218.0 to 221.5 ps
+     - 299.8 to 304.3 ps
+     - 212.4 to 216.6 ps
    * - the slices' flops, from the north region's flops
-     - 0.0 to +4.1 ps
-     - -4.6 to -1.1 ps
+     - +4.3 to +8.8 ps
+     - -3.6 to +0.7 ps
    * - the links' registers, from the north region's flops
-     - +2.5 to +5.8 ps
-     - -6.8 to -2.1 ps
+     - +5.5 to +8.7 ps
+     - -5.4 to -2.8 ps
    * - the ``hclk`` registers
-     - 92.2 to 103.6 ps, mean 99.6 ps
-     - 51.6 to 59.5 ps, mean 57.1 ps
+     - 95.0 to 106.1 ps, mean 101.7 ps
+     - 53.3 to 64.2 ps, mean 59.3 ps
 
-At TT the mean arrival is 428.6 ps for ``clk`` and 72.2 ps for ``hclk`` (sign-off runs fmon_top and
-fmon_top_eco in release-2). The ECO top has the same tree, and the ECO slice's views move the slices'
-flops by at most 0.2 ps. The links' registers lie beyond the specification's own 5 ps at FF on links 2
-and 4 (a miss that the project lists; port hold across them is met in flat timing).
+At TT the mean arrival is 418.9 ps for ``clk`` and 74.4 ps for ``hclk`` (sign-off run fmon_top;
+the same in fmon_top_eco). The ECO top has the same tree. Link 6's registers lie 0.4 ps beyond the specification's own
+5 ps at FF (a miss that the project lists; port hold across the links is met in flat timing); every other
+offset is within the bound. Release 1.1's top had the slices' flops at 0.0 to +4.1 ps at SS and -4.6 to
+-1.1 ps at FF, and the links at +2.5 to +5.8 ps and -6.8 to -2.1 ps, with a mean of 543.4 ps at SS and
+361.4 ps at FF.
 
 Release 1.0's trunk, for comparison:
 
@@ -339,8 +341,8 @@ Port budgets
 
 The budgets count from the mean clock arrival at the top's registers, not from the edge at the ``clk`` or
 ``hclk`` pin. A chip register that launches into the block or captures from it should therefore be clocked
-at about the block's mean insertion delay (543.4 ps at SS and 361.4 ps at FF for ``clk``, in both
-revisions of release 1.1; 714.7 ps and 466.0 ps in release 1.0), or the difference
+at about the block's mean insertion delay (530.3 ps at SS and 354.7 ps at FF for ``clk``, in both
+revisions; 543.4 ps and 361.4 ps in release 1.1, 714.7 ps and 466.0 ps in release 1.0), or the difference
 comes out of the budget. Every input is driven by ``BUFx2_ASAP7_75t_R``
 and every output is loaded with 5 fF in the constraints, and every minimum delay is 0.
 
@@ -387,21 +389,21 @@ constraints (build/handoff/port_paths). Its output paths are those that sign-off
      - retransmission
      - path
    * - input setup, SS
-     - +112.9 ps
-     - +113.4 ps
+     - +159.3 ps
+     - +159.7 ps
      - ``scan_in[4]`` to the pin of ``u_slice0``
    * - output setup, SS
-     - +318.3 ps
-     - +318.1 ps
-     - ``client7_tkeep[31]`` from the pin of ``u_slice7``
+     - +313.7 ps
+     - +313.5 ps
+     - ``client1_tkeep[31]`` from the pin of ``u_slice1``
    * - input hold, FF
-     - +9.8 ps
-     - +9.8 ps
-     - ``haddr[8]`` to ``u_ahb_slave.address_q[8]``
+     - +12.6 ps
+     - +12.6 ps
+     - ``haddr[2]`` to ``u_ahb_slave.address_q[2]``
    * - output hold, FF
-     - +42.8 ps
-     - +42.8 ps
-     - ``scan_out[9]`` from ``u_counters5.ring_q[0][194]``
+     - +48.7 ps
+     - +48.7 ps
+     - ``scan_out[9]`` from ``u_counters3.ring_q[0][272]``
 
 No port path fails in either mode at any corner in either set.
 
@@ -417,7 +419,7 @@ the sign-off IR analysis does not take as sources. The M7 straps join the slices
 The static IR drop is limited to 3% of the supply per rail for the whole block, shared as 1.0% in the slice
 and 2.0% at the top, because the drops add. What is left for the chip's grid up to the top's straps is the
 3% less both levels' drops. The figures below are the sign-off runs' worst drops, at the workload's power
-of 651.78 mW for the top (fmon_top) with the 79.48 mW of each slice (fmon_slice), at TT. The runs of the
+of 651.86 mW for the top (fmon_top) with the 79.48 mW of each slice (fmon_slice), at TT. The runs of the
 retransmission revision (fmon_slice_eco and fmon_top_eco) gave the same power and the same drops.
 
 .. list-table:: Static IR drop and the drop left for the chip
@@ -458,15 +460,13 @@ These figures rest on it and are estimates:
 What was run
 ============
 
-Both sets were written by ``make handoff`` within ``make release`` at commit c68b2fd (run release-2, 29
-December 2026, 02:26 to 02:35 UTC), after that make's own sign-off runs and on the databases of the clean
-build clean-4. Each set holds 36 files. Their timing reports give each level's sign-off figures to within
-0.1 ps (the top: setup +112.9 ps at SS in the base set and +113.4 ps in the retransmission set, hold
-+9.8 ps at FF in ``func`` and ``shift`` in both), and their IR reports come from the sign-off runs
-fmon_slice, fmon_top, fmon_slice_eco and fmon_top_eco of the same make.
-
-After the release runs, each set's constraints were read at SS in place of the project's, for both
-levels in both modes, in eight sessions of ``scripts/handoff_timing.tcl`` (with the sign-off procedures
-loaded only for the report's heading; a scratch script, not part of the repository). Each gave the same
-setup and hold figures as the set's own report. The worst port paths above come from ``make port-paths``
-on the same databases and views, run after the release in the same clone. The sets were not read by the chip's own tools.
+Both sets were written by ``make handoff-base`` and ``make handoff-retransmission`` at commit cf55f30 in
+the clone of top-bound-1 on 30 December 2026 (the base set from 16:00 to 16:10 UTC, while the retransmission top's sign-off run was still running; the retransmission set's timing reports from 16:07 to 16:17 and its IR reports and manifest at 17:07, once that run had ended, since a first make of it stopped at the IR reports for want of the run's report), after that clone's ``make signoff`` had
+written the sign-off runs fmon_slice, fmon_top, fmon_slice_eco and fmon_top_eco whose IR reports they
+carry. Each set holds 36 files. Their timing reports give each level's sign-off figures to within 0.1 ps
+(the top: setup +127.6 ps at SS in the base set and +127.6 ps in the retransmission set, hold +9.1 ps
+at FF in ``func`` and ``shift`` in the base set and +9.1 ps in the retransmission set). The worst port
+paths above come from ``make port-paths`` on the same databases and views, run after the sets in the same
+clone. The sets' constraints were not read in place of the project's for these sets (release 1.1's were,
+with a scratch script that is not part of the repository), ``make release`` was not run, and the sets
+were not read by the chip's own tools.

@@ -1218,9 +1218,14 @@ slice's tree grows by 1.69 (198.5 to 270.0 ps at SS against 119.6 to 158.4 ps at
 two counts are solved from both corners. The north region's chain is set against the mean of the slices'
 flops and each link's chain against its own slice's flops: first on the placement estimate, then on the
 global routes, then on the clock nets routed alone in detail and extracted (both estimates take the wide M7
-runs as M5), and last by the flavours of the chain cells (LVT, RVT or SLVT, which share one footprint) on
-the extracted routes of the whole design, so that no wire moves. The same flavour step sets the leaves, to take the
-last picoseconds between the slices.
+runs as M5), then on the extracted routes of the whole design, where the flavours of the chain cells (LVT,
+RVT or SLVT, which share one footprint) take the last picoseconds, so that no wire moves. Against its own
+slice a link's error adds to its slice's and the north region's, so on the final routes the flavours of the
+chain cells and of the slices' leaf buffers are set once more, against the north region's flops and judged
+by the bound below. A flavour swap moves a branch about three times as much at SS as at FF, where a chain's
+cell count moves it about 1.8 times, so it sets the SS offset for a third of its effect at FF. The north
+region's swaps are chosen first, since they move every offset, and a setting is better when fewer offsets
+lie beyond 95% of the bound, then when the worst is a smaller fraction of it.
 
 The distribution must hold each slice's flops (its pin's arrival plus the mean of the view's clock tree
 path) and each link's registers within 5 ps of the north region's flops at FF, and within 10 ps at SS,
@@ -1278,16 +1283,20 @@ those routes, the slices' flops lie -0.3 to +3.8 ps from the mean of the top's r
 714.7 ps for the trunk of release 1.0 (clean-3). These figures come before the signal nets are routed. In
 the full detailed route the slice pins stay within 3.9 ps at FF, but the north region's own tree comes
 18.2 ps later than with the clock nets alone, because its flops sit among the region's signal wiring, so
-the hold fix sets the chains once more on the full route's extraction before it repairs. In the top built
-to GDS with this distribution from the current RTL (clean-5, *Clean builds (make signoff)*, Attempt 5),
-the final report on the extracted routes puts the slice pins at 214.4 to 217.5 ps at FF and 304.3 to
-309.2 ps at SS, the slices' flops -4.4 to -1.4 ps from the north region's at FF and +1.2 to +6.1 ps at
-SS, within the bounds, and the mean of the top's registers at 357.5 ps at FF and 537.8 ps at SS, 23% and
-25% below release 1.0's. Flat timing puts every slice's port registers within 15.6 ps of the mean of all
-registers at SS and 11.6 ps at FF. Release 1.1's top (top-clock-4, *fmon_top clock distribution runs*,
-built again identically in clean-4), laid out from the RTL before the STATUS[1] change, has the same
-distribution with its slices' flops -4.6 to -1.1 ps from the north region's at FF and 0.0 to +4.1 ps at
-SS. Release 1.0's trunk is described by the figures above for clean-3.
+the hold fix sets the chains once more on the full route's extraction before it repairs. On the final
+routes the flavours of the chains' cells and of the slices' leaf buffers are set once more, against the
+north region's flops and judged by the bound itself, since a link's chain set against its own slice adds
+its error to the slice's. In the top built to GDS with this distribution from the current RTL (run
+top-bound-1, *fmon_top clock distribution runs*, on the routes of the clean build clean-5), the final
+report on the extracted routes puts the slice pins at 212.4 to 216.6 ps at FF and 299.8 to 304.3 ps at
+SS, the slices' flops -3.6 to +0.7 ps from the north region's at FF and +4.3 to +8.8 ps at SS, within the
+bounds, the links' registers -5.4 to -2.8 ps at FF and +5.5 to +8.7 ps at SS, with link 6 0.4 ps beyond
+the FF bound, and the mean of the top's registers at 354.7 ps at FF and 530.3 ps at SS, 24% and 26% below
+release 1.0's. Flat timing puts every slice's port registers within 15.5 ps of the mean of all registers
+at SS and 11.7 ps at FF. Release 1.1's top (top-clock-4, *fmon_top clock distribution runs*, built again
+identically in clean-4), laid out from the RTL before the STATUS[1] change, has the same distribution
+with its slices' flops -4.6 to -1.1 ps from the north region's at FF and 0.0 to +4.1 ps at SS, and its
+links -6.8 to -2.1 ps at FF and +2.5 to +5.8 ps atSS. Release 1.0's trunk is described by the figures above for clean-3.
 
 Power
 =====
@@ -1653,5 +1662,5 @@ core reset, found STATUS 0x00000001 in the first data-phase cycle with STATUS[0]
 map requires STATUS[1] at 1 whenever STATUS[0] is 1 (*Ailanthus-FMON interface*, Register map). The
 configuration crossing's busy flag now takes the core reset status itself, besides the pending flag that
 the reset sets one hclk edge later (commit 53e8c67, ``rtl/fmon_config_cdc.sv``, one term). The slice's
-RTL is unchanged; the top was laid out again from the changed RTL and signed off in the clean build
-clean-5.
+RTL is unchanged; the top was laid out again from the changed RTL in the clean build clean-5, and its
+clock flavours set again against the north region in run top-bound-1, which is signed off.

@@ -710,3 +710,35 @@ The worst setup path at SS is the scan input ``scan_in[6]`` into slice 0's delay
 mode times as well, 44.3 ps better than flat-5's worst; the worst hold path at FF lies inside each slice,
 as in flat-5 (a flow-table write-data register into its SRAM, +6.2 ps). The base check's fault run ran in
 the same make and each of its cases failed as it must.
+
+Run flat-7, on 30 December 2026 at 14:54 (``make check-flat``, in the same make as the other own scripts,
+run top-bound-1) and 17:02 (``make check-flat-eco``, same make), read the final files of top-bound-1's top:
+clean-5's top with the flavours of 27 clock cells set again on the final routes against the
+specification's clock bound (the chains' cells and the slices' leaf buffers; no wire and no data cell
+changed), with clean-5's slice files and, for the retransmission revision, its ECO slice. Both pass in both
+modes at every corner.
+
+.. list-table:: flat-7, flat hierarchy (ps)
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - check
+     - base (``make check-flat``)
+     - retransmission (``make check-flat-eco``)
+   * - setup in func at SS, TT, FF
+     - +121.8, +255.7, +330.9
+     - +122.9, +257.0, +330.5
+   * - hold in func at SS, TT, FF
+     - +27.6, +14.9, +6.2
+     - +27.6, +14.8, +5.6
+   * - hold in shift at SS, TT, FF
+     - +27.6, +14.9, +6.2
+     - +27.6, +14.8, +5.6
+   * - farthest slice's port registers from the mean at SS
+     - 15.5 (slice 1)
+     - 15.0 (slice 1)
+
+The worst setup path at SS is again the scan input ``scan_in[6]`` into slice 0's delay line (SI), 1.9 ps
+less than in flat-6, since the slices' leaf buffers now run earlier; the worst hold path at FF lies inside
+each slice, as in flat-6 (a flow-table write-data register into its SRAM, +6.2 ps). The base check's fault
+run ran in the same make and each of its cases failed as it must.

@@ -404,4 +404,6 @@ signoff 1.6d, before make signoff reached the step; a copy of the two netlists i
 ``slice-eco-prove`` passed (30 of 30 registers proved equal; the 30 undecided registers of 4,758 are exactly
 the proof's, none differ, and the five other equiv items passed), and ``slice-eco-prove-fault`` failed each
 of its three faults as it must. Inside clean-5's own ``make signoff`` (30 December 2026, 04:36 to 04:46
-UTC, against the fmon_slice_eco run made again at 3d6e51d) both targets gave the same results.
+UTC, against the fmon_slice_eco run made again at 3d6e51d) both targets gave the same results. So did
+run top-bound-1's ``make signoff`` in the same clone (30 December 2026, about 17:03 UTC, against its own
+fmon_slice_eco run).

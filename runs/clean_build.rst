@@ -603,4 +603,7 @@ Records made from this build: runs/signoff.csv (renewed by ``--record``: the top
 slice's and the ECO slice's did not; the retransmission top's changed as the base top's did), runs/top_routed.png (the final report's picture of the
 top), and the figures in the README, the specification's clock distribution and doc/verification_flat.rst.
 The databases are kept in the clone's ``build/`` on this machine only. No ``make release`` and no
-``make handoff`` ran on them.
+``make handoff`` ran on them. The same clone, fast-forwarded to cf55f30, then ran run top-bound-1
+(*fmon_top clock distribution runs*), which reran the top's final stage alone with the flavour step set
+against the specification's clock bound, kept every earlier stage of this build, and wrote the hand-off
+sets from its databases.

@@ -499,11 +499,115 @@ On the databases of top-clock-4 and slice-route-8's slice (rebuilt from an empty
   slice's port registers within 15.8 ps of the mean of all registers at SS). ``make check-flat-eco``
   passes too (setup +82.4 ps at SS, hold +5.6 ps at FF).
 
+Run top-bound-1: the flavours set against the north region
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top laid out again for the STATUS[1] change (clean-5, *Clean builds (make signoff)*, Attempt 5) had
+its flavour step set each link against its own slice, as top-clock-4 did, and ended with the links at
+-5.9 to -2.4 ps from the north region's flops at FF (links 0, 2, 3, 4 and 6 beyond the bound) and +3.4 to
++10.2 ps at SS (link 6 beyond it), where top-clock-4 had met the SS bound. The netlist differs from
+top-clock-4's in a few cells, and that was enough to move link 6 past it, because a link's error adds to
+its slice's and the north region's.
+
+The flavour step of the hold swap stage now sets the chains' cells and the slices' leaf buffers against
+the north region's flops and judges each setting by the bound itself (flow/fmon_top/chain_bound.tcl,
+commit cf55f30). Measured one cell at a time on clean-5's final database (a scratch OpenROAD session
+outside the flow, nothing written), a flavour swap shifts a branch about three times as
+much at SS as at FF: a BUFx2 to RVT +1.8 ps at FF and +5.5 ps at SS, to SLVT -0.9 and -3.0 ps; a slice's
+leaf buffer (BUFx12f) to SLVT -2.0 and -5.8 ps. A small buffer more or less in a chain shifts it by
+about 10.5 and 18.7 ps, 1.8 times. So the flavours can set the SS offsets for a third of their effect at
+FF, which the earlier trial on top-clock-4 (above, build/exp/linktrim) did not use: it held the north
+region's chain against the slices' mean and left the slices' leaf buffers out, so moving a link only
+moved the miss. The step now chooses the north region's swaps first (none, one, or two on different
+cells), since they move every offset at once, and for each choice takes every other branch's best swaps;
+a setting is better when fewer of the 32 offsets lie beyond 95% of the bound, then when the worst offset
+is a smaller fraction of its corner's bound. The choice is made twice, the second time on the swapped
+database. The same choice computed offline from the measured swaps predicted one offset outside the
+bound (link 6 at -5.3 ps at FF).
+
+``make signoff SIGNOFF_FLAGS=--record`` in the clone of clean-5, fast-forwarded to cf55f30, reran the
+top's final stage alone (the finish from the slew fix's database, the calibration, the hold swap with the
+new step, the reports and the GDS; 14:00 to 14:31 UTC on 30 December 2026, 8 threads) and then every
+sign-off run and own script. No stage before it changed, so the placement, the routes, the parasitics and
+the 3,479 hold buffers are clean-5's; only the flavours of 27 clock cells differ (20 in the first round,
+7 in the second), none of a data cell.
+
+.. list-table:: Offsets from the north region's flops (hold swap stage of top-bound-1, extracted routes)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - database
+     - corner
+     - slices
+     - links
+   * - before the step (finish)
+     - FF
+     - -5.8 to -2.7 ps (0, 2, 3 beyond)
+     - -7.3 to -3.8 ps (0, 1, 2, 3, 4, 6 beyond)
+   * -
+     - SS
+     - -3.0 to +1.8 ps
+     - -0.8 to +5.9 ps
+   * - after the step (final)
+     - FF
+     - -3.6 to +0.7 ps
+     - -5.4 to -2.8 ps (6 beyond, by 0.4 ps)
+   * -
+     - SS
+     - +4.3 to +8.8 ps
+     - +5.5 to +8.7 ps
+   * - clean-5, for comparison
+     - FF
+     - -4.4 to -1.4 ps
+     - -5.9 to -2.4 ps (0, 2, 3, 4, 6 beyond)
+   * -
+     - SS
+     - +1.2 to +6.1 ps
+     - +3.4 to +10.2 ps (6 beyond)
+
+The measured offsets after the step equal those that the second round predicted, to 0.1 ps. Link 6
+remains 0.4 ps early at FF: to reach -5.0 ps by flavour it would have to move +1.2 ps later at FF and so
+about +3.6 ps later at SS, to +12.3 ps. Its chain's cell count, which shifts both corners in the other
+ratio, is set before the final routes against its own slice (the tree, global route, clock chain and hold
+fix stages), which this run did not repeat. The final report on the extracted routes gives the slice pins
+212.4 to 216.6 ps at FF and 299.8 to 304.3 ps at SS, and the mean of the top's ``clk`` registers 354.7 ps
+at FF and 530.3 ps at SS (clean-5: 357.5 and 537.8): the north region's chain and the slices' leaf buffers
+are faster than before. Setup +127.6 ps at SS and hold +9.1 ps at FF on the top's own paths (final report,
+func), against +127.6 and +8.2 ps in clean-5.
+
+Sign-off of top-bound-1 (the same make, ended 17:04:22 UTC, 3 h 4 min after its start):
+
+- fmon_slice (4 jobs, 14:00 to 14:20 UTC): SIGNOFF PASS, 28 passed, every figure as in clean-5.
+- fmon_slice_eco (4 jobs, to 14:38): SIGNOFF OPEN, 28 passed, open: equiv, the pending ``tool:`` row:
+  still 30 of 4,758 registers' next states undecided with signoff 1.6d. The item was also tried alone
+  before the make (``signoff run signoff/fmon_slice_eco.toml --only equiv`` on clean-5's ECO slice, 13:53
+  UTC, 258 s, in a scratch folder) with the same result. ``make slice-eco-prove`` proved the 30 equal by
+  BDD and found them exactly the undecided ones; its fault runs failed as they must.
+- fmon_top (8 jobs, 14:31 to 15:42): SIGNOFF PASS, 29 passed. Setup +127.6 ps at SS, hold +9.1 ps at FF in
+  func and shift (``u_timestamp.epoch[3]`` into link 7), outputs +48.7 ps at FF, power 651.86 mW at the
+  workload, static IR drop 0.80% on VDD and 0.75% on VSS, port-register skew 5.1 ps in func and 10.3 ps
+  in shift, 0 DRC violations beyond a stock block's, LVS passes, 0 router markers, mutants 27/30 and
+  19/20 control. runs/signoff.csv renewed: hold 0.009107 ns (0.008165 in clean-5), power 651.858 mW.
+- fmon_top_eco (4 jobs, to 16:52): SIGNOFF OPEN, 29 passed, open: levels, the ECO slice's item carried
+  up and nothing else. Setup +127.6 ps, hold +9.1 ps, 651.86 mW.
+- Own scripts (``make signoff-checks``): all passed, each fault run failing as it must: the slice's
+  floorplan, four-state reset of both levels, scan shift through 11 chains, the cell mix (top: 33,879 own
+  cells, 2,453 SLVT, 7.2%; 8.4% of all 230,839) and flat timing (flat-7 in *Ailanthus-FMON flat timing and
+  port-register clocks*: setup +121.8 ps at SS, hold +6.2 ps at FF). ``make check-flat-eco`` passed
+  (setup +122.9 ps at SS, hold +5.6 ps at FF).
+
+``make handoff-base`` (16:00 to 16:10 UTC), ``make handoff-retransmission`` (its timing reports 16:07 to
+16:17 in a first make that stopped at the IR reports because fmon_top_eco's run had not ended, then the
+rest at 17:07) and ``make port-paths`` (17:08 to 17:13) ran in the same clone. Each set holds 36 files;
+doc/integration.rst describes them.
+
 Not yet run
 ~~~~~~~~~~~
 
 - A ``make signoff`` from an empty ``build/`` in a fresh clone on this flow, and so release 1.1, at the
   time of this record. Both were run afterwards: clean-4 (*Clean builds (make signoff)*, Attempt 4: 4 h 30
   min, the same databases) and release-2 (*Releases (make release)*, Release 1.1).
-- The removal of the surplus ingress hold buffers in the flow (the trial above), and the links' bound.
+- The removal of the surplus ingress hold buffers in the flow (the trial above).
+- Link 6's FF offset (top-bound-1): a chain stage that sets each link's cell count against the north
+  region's flops, which needs the top's stages from the tree on to run again.
 - The slew fix spends 36 minutes in the router's sweep of the whole die for 8 nets; it was not shortened.

@@ -32,3 +32,4 @@ recover-trial,2026-12-28,bacebbe,fmon_top,"scratch trial on top-clock-4 (build/e
 clean-4,2026-12-28,f5f2590,both levels and both revisions,"make signoff from an empty build/ in a fresh clone: fmon_slice and fmon_top SIGNOFF PASS (29 passed each, lock compared; the slice's runs again by hand after the limits were put beside the clone), fmon_slice_eco OPEN (equiv, tool row), fmon_top_eco OPEN (levels); own scripts and flat timing of both revisions pass",112.9,0.0,9.8,0,0,4662.8,"4 h 30 min (16184 s) to the verdicts: slice 45 min, top 2 h 30 min (global route 15, clock alone and chains 12, detailed route 38, hold fix 32, slew fix 28), ECO slice 62 min at 2 threads, fmon_top run 34 min, fmon_top_eco run 68 min; every slice database identical to slice-route-8's; top's final netlist, DEF and SPEF identical to top-clock-4's; runs/signoff.csv unchanged by --record; release 1.1 (make release on these databases) not yet run"
 release-2,2026-12-29,c68b2fd,both,"make release on clean-4's databases: fmon_slice and fmon_top SIGNOFF PASS and release PASS (29 and 30 passed); fmon_slice_eco and fmon_top_eco SIGNOFF OPEN and release FAIL (equiv tool row, levels)",112.9,0.0,9.8,0,0,4662.8,"release 1.1; no flow stage ran again; 2 h 59 min (00:58:43 to 03:58:09 UTC): make signoff 1 h 28 min, make handoff 8 min, release runs 83 min; every own script, check-flat-eco (setup +82.4 ps SS, hold +5.6 ps FF) and slice-eco-prove (30 of 30) passed; equiv tried again with signoff 1.6d: 30 of 4758 registers still undecided; both hand-off sets written (36 files each); runs/signoff.csv unchanged by --record"
 clean-5,2026-12-29,53e8c67,both levels and both revisions,"make signoff from an empty build/ in a fresh clone, stopped at a session's end with the top in its slew fix and started again in the same clone at 3d6e51d on 2026-12-30: fmon_slice and fmon_top SIGNOFF PASS (28 and 29 passed, lock compared), fmon_slice_eco OPEN (equiv, tool row) and fmon_top_eco OPEN (levels); own scripts, flat-6 of both revisions and slice-eco-prove with its scope check pass",127.6,0.0,8.2,0,0,4697.4,"new machine (15 cores, Xeon 2.0 GHz); 17:47 to about 00:20 and 00:54 to 04:46, about 10 h 25 min in all; slice and ECO slice with every figure of slice-route-8 and slice-eco-2; new top (one term of RTL changed): synthesis 21508 own cells, die 171.126 x 735.210 um (one row taller), hold buffers added 550 at the tree, 1917 at global route, 1087 in the hold fix (3479 in all, 3222 in top-clock-4), slew fix 2 buffers, 0 markers; 33879 own cells, 651.83 mW, clk mean 537.8 ps SS and 357.5 ps FF; slices -4.4 to -1.4 ps from the north region at FF and +1.2 to +6.1 at SS (met), links -5.9 to -2.4 at FF and +3.4 to +10.2 at SS (links 0, 2, 3, 4, 6 and link 6 miss); flat setup +123.7 ps SS, hold +6.2 ps FF (retransmission +121.5 and +5.6); runs/signoff.csv renewed for both tops; no make release or make handoff"
+top-bound-1,2026-12-30,cf55f30,both levels and both revisions,"make signoff --record in clean-5's clone, rerunning the top's final stage alone (flavour step against the north region and the clock bound): fmon_slice and fmon_top SIGNOFF PASS (28 and 29 passed), fmon_slice_eco OPEN (equiv, tool row, tried again) and fmon_top_eco OPEN (levels); own scripts, flat-7 of both revisions and the scoped BDD proof pass; make handoff (both sets, 36 files each) and make port-paths",127.6,0.0,9.1,0,0,4697.4,"27 clock cells given another flavour (20 then 7 in two rounds), no wire or data cell changed; offsets from the north region: slices -3.6 to +0.7 ps FF, +4.3 to +8.8 ps SS; links -5.4 to -2.8 ps FF (link 6 beyond 5 ps), +5.5 to +8.7 ps SS (clean-5: 6 offsets beyond, link 6 +10.2 ps SS); clk mean 530.3/354.7 ps SS/FF; flat setup +121.8 ps SS, hold +6.2 ps FF; 651.86 mW; 14:00 to 17:04 UTC"

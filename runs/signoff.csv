@@ -37,10 +37,10 @@ fmon_top,core_area_um2,125629
 fmon_top,die_area_um2,125814
 fmon_top,excepted_endpoints,970
 fmon_top,exceptions,17
-fmon_top,hold_slack_ns,0.008165
+fmon_top,hold_slack_ns,0.009107
 fmon_top,max_delays_ns,13.611
 fmon_top,period_ns,1.111
-fmon_top,power_mw,651.829
+fmon_top,power_mw,651.858
 fmon_top,setup_slack_ns,0.127567
 fmon_top,synth_cells,21508
 fmon_top,timed_endpoints,44785
@@ -53,10 +53,10 @@ fmon_top_eco,die_area_um2,125814
 fmon_top_eco,eco_top_changes,0
 fmon_top_eco,excepted_endpoints,970
 fmon_top_eco,exceptions,17
-fmon_top_eco,hold_slack_ns,0.008163
+fmon_top_eco,hold_slack_ns,0.009105
 fmon_top_eco,max_delays_ns,13.611
 fmon_top_eco,period_ns,1.111
-fmon_top_eco,power_mw,651.83
+fmon_top_eco,power_mw,651.86
 fmon_top_eco,setup_slack_ns,0.127567
 fmon_top_eco,synth_cells,21508
 fmon_top_eco,timed_endpoints,44785
