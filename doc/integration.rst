@@ -22,9 +22,11 @@ carries that open item up through its check of the levels below. The other check
 apart from those that do not apply to them. The figures below come from these runs, from the layouts and
 from the hand-off sets, unless a figure names another run.
 
-These sets are not a release: ``make release`` has not been run on these databases, so the release bars
-(``signoff run --release``) are not measured for them, and nothing may be open in a release run, so the
-retransmission revision would fail them on its open item. The last release, 1.1 (commit c68b2fd, run
+These sets are not a release: ``make release`` has not been run on these databases. The base levels
+pass the release bars (``signoff run --release`` on each, runs release_fmon_slice and release_fmon_top
+in the same clone, 30 December 2026 from 17:13 UTC: SIGNOFF PASS, 29 and 30 passed). The retransmission
+levels were not run with ``--release``; nothing may be open in a release run, so they would fail on
+their open item. The last release, 1.1 (commit c68b2fd, run
 release-2, *Releases (make release)*, Release 1.1), was laid out from the RTL before the change to the
 configuration crossing, and its top returns STATUS 0x00000001 in the first data-phase cycle of a core
 reset, where STATUS[1] must be 1 with STATUS[0] (*Ailanthus-FMON interface*, Register map). Its sets must

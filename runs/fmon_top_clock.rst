@@ -598,7 +598,10 @@ Sign-off of top-bound-1 (the same make, ended 17:04:22 UTC, 3 h 4 min after its 
 
 ``make handoff-base`` (16:00 to 16:10 UTC), ``make handoff-retransmission`` (its timing reports 16:07 to
 16:17 in a first make that stopped at the IR reports because fmon_top_eco's run had not ended, then the
-rest at 17:07) and ``make port-paths`` (17:08 to 17:13) ran in the same clone. Each set holds 36 files;
+rest at 17:07) and ``make port-paths`` (17:08 to 17:13) ran in the same clone. After them the base
+levels' release bars were run by hand, side by side: ``signoff run signoff/fmon_slice.toml --release``
+(3 jobs, 17:13 UTC, 1,563 s: SIGNOFF PASS, 29 passed) and the same for fmon_top (8 jobs, 4,366 s: SIGNOFF
+PASS, 30 passed). The retransmission levels were not run with ``--release``. Each set holds 36 files;
 doc/integration.rst describes them.
 
 Not yet run

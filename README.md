@@ -37,8 +37,9 @@ The RTL differs from release 1.1's in one term of the top's configuration crossi
 `core_reset` run checks it (*Ailanthus-FMON specification*, RTL freeze). The top is therefore a new
 layout, made by the same flow; the slice and the ECO slice have every figure equal to release 1.1's,
 first measured in slice-route-8 and slice-eco-2. `make handoff` wrote both hand-off sets from
-top-bound-1's databases (doc/integration.rst); `make release` has not been run at this commit, so no
-release bar is measured for this layout. The last release is 1.1, made by `make release` at commit
+top-bound-1's databases (doc/integration.rst); `make release` has not been run at this commit; the
+release bars were run on the base levels alone (runs release_fmon_slice and release_fmon_top in
+top-bound-1's clone: SIGNOFF PASS, 29 and 30 passed). The last release is 1.1, made by `make release` at commit
 c68b2fd (run release-2, 29 December 2026; runs/release.rst) on the databases of the clean build clean-4,
 with the RTL before the change; the one before it is 1.0 (0965f7d). In the table each figure names the
 run that measured it; the runs fmon_slice, fmon_top and so on are the sign-off runs inside top-bound-1.
@@ -110,8 +111,9 @@ integration notes, doc/integration.rst.
 Open:
 
 - No release of the current RTL. `make handoff` wrote both hand-off sets from top-bound-1's databases
-  (doc/integration.rst), but `make release` has not been run on them, so the release bars (`signoff run
-  --release`) are not measured for this layout. A single `make release` from empty has never been run;
+  (doc/integration.rst), but `make release` has not been run on them. The base levels pass the release bars (`signoff run
+  --release` by hand after the make, runs release_fmon_slice and release_fmon_top: SIGNOFF PASS, 29 and
+  30 passed); the retransmission levels were not run with `--release`, which they fail by rule. A single `make release` from empty has never been run;
   release-2 reused clean-4's databases and took 2 h 59 min after clean-4's 4 h 30 min, on a faster
   machine than clean-5's, and no `make signoff` from empty has run at this commit (clean-5 ran one commit
   of the flow earlier; top-bound-1 reran only the top's final stage in its clone).
