@@ -739,7 +739,9 @@ The fabric reset alone (``hresetn``) returns the registers to their reset values
 core domain keeps forwarding, tracking and counting. After the reset the fabric sends the reset values,
 which reach every slice's ``cfg_*`` pins at most 16 ``clk`` cycles after ``hresetn`` rises, so every slice is
 disabled at its next packet boundary. A fabric reset may be followed by one more transfer of the values that
-the last transfer before it carried, and the reset values then follow.
+the last transfer before it carried, and the reset values then follow. Where the fabric reset begins during a
+core reset or before the resend that follows it, that transfer can reach the ``cfg_*`` pins from cycle R, and
+its values stay in force until the reset values arrive.
 
 .. list-table:: First cycle of each port after a reset
    :header-rows: 1
@@ -757,8 +759,9 @@ the last transfer before it carried, and the reset values then follow.
      - cycle R
      - not affected
    * - slice ``cfg_*``, ``timestamp_epoch``
-     - Cycle R, with reset values. The configuration is sent again and reaches the pins between R + 6
-       and R + 8, and the enables in force stay 0 until the first packet boundary at or after that.
+     - Cycle R, with reset values (or with the values of that transfer, under the fabric reset above).
+       After a core reset alone the configuration is sent again and reaches the pins between R + 6 and
+       R + 8, and the enables in force stay 0 until the first packet boundary at or after that.
      - not affected
    * - slice ``sweep_valid``
      - A pulse whose slot falls after the clear (from S + 129). Earlier pulses are ignored.

@@ -526,7 +526,9 @@ logic behind it is in reset.
    * - both
      - everything above
      -
-     - the slices run disabled until software enables them
+     - the slices run disabled until software enables them, except that a fabric reset that begins late in
+       the core reset can let the values of the last transfer before it stand from cycle R until the reset
+       values arrive (*Ailanthus-FMON interface*, Resets)
 
 The core reset path is ``rst_n`` to ``fmon_sync`` (two flops, not themselves reset) to the core reset of the
 top, then one ``fmon_slice_link`` register to the slice's ``rst_n`` pin, and the slice's own register
@@ -551,7 +553,8 @@ Configuration after a core reset
 During a core reset the core side of the configuration crossing holds the reset values of the registers
 (every enable 0, AGE_TIMEOUT 64, SWEEP_INTERVAL 64 and EPOCH_SHIFT 16), while the fabric keeps the
 programmed registers. From cycle R until the resent configuration reaches their pins, the slices therefore run
-with tracking and copies disabled and a timeout of 64. Each forwards every packet that the discard rule lets
+with tracking and copies disabled and a timeout of 64, unless a fabric reset overlaps the end of the core reset
+(under Resets). Each forwards every packet that the discard rule lets
 through, without a lookup or a copy, and the sweep generator and the epoch use an interval of 64 and a shift
 of 16.
 
@@ -1296,7 +1299,7 @@ release 1.0's. Flat timing puts every slice's port registers within 15.5 ps of t
 at SS and 11.7 ps at FF. Release 1.1's top (top-clock-4, *fmon_top clock distribution runs*, built again
 identically in clean-4), laid out from the RTL before the STATUS[1] change, has the same distribution
 with its slices' flops -4.6 to -1.1 ps from the north region's at FF and 0.0 to +4.1 ps at SS, and its
-links -6.8 to -2.1 ps at FF and +2.5 to +5.8 ps atSS. Release 1.0's trunk is described by the figures above for clean-3.
+links -6.8 to -2.1 ps at FF and +2.5 to +5.8 ps at SS. Release 1.0's trunk is described by the figures above for clean-3.
 
 Power
 =====
